@@ -619,7 +619,7 @@ its lanes.
      - column 2
    * - 2 (north)
      - mask RAM, MY
-     - bank 6, R0
+     - bank 6, MY
      - bank 0, R0
    * - 1
      - bank 7, R180
@@ -630,13 +630,14 @@ its lanes.
      - bank 5, R0
      - bank 2, R0
 
-All lanes sit in the two inner vertical channels, 164 um wide each: banks
-4 to 7 (pairs 2 and 3 of the readout gather chains) in the west one and
-banks 0 to 3 (pairs 0 and 1) in the east one. The gather chains then cross
-the middle column once, below the field from pair 2 to pair 1, and end at
-the top of the east channel next to the readout. The outer channels, 20 um
-wide, carry only the port-1 address pins of the outer columns. Rows 0 and 2
-read on their north edge and row 1 on its south edge, so the 55 um channel
+All lanes sit in the two inner vertical channels, 164 um wide each: those
+of banks 4, 5 and 7 in the west one and those of banks 0 to 3 and 6 in the
+east one. The gather chains end at the top of the east channel next to the
+readout. Bank 6 faces east because global placement put its lanes in the
+east channel when it faced west (route-2), and its write bus then crossed
+the middle column in the channel below it. The outer channels, 20 um wide,
+carry only the port-1 address pins of the outer columns. Rows 0 and 2 read
+on their north edge and row 1 on its south edge, so the 55 um channel
 between rows 0 and 1 holds the read buses of both, the 30 um channel
 between rows 1 and 2 only write corners, and the 20 um south channel only
 the write corners of row 0. The north strip is 125 um high.

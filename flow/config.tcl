@@ -53,13 +53,14 @@ set die_margin {5.52 5.44}
 # write port (din0, wmask0, addr0, clk0, csb0, web0) sits at the south-west corner and the read bus dout1 on
 # the north edge, x 144 to 531 um; MX moves the write corner north-west and dout1 south, MY the write corner
 # south-east (dout1 x 152 to 539), R180 the write corner north-east. Every bank's write corner faces one of
-# the two inner vertical channels, which hold the lanes: pairs 2 and 3 of the readout gather chain on the
-# west, pairs 0 and 1 on the east, so that the chain crosses the middle column once, below the field, and
-# ends at the top of the east channel next to the readout. The mask RAM takes the north-west corner, apart
+# the two inner vertical channels, which hold the lanes: banks 4, 5 and 7 on the west, banks 0 to 3 and 6
+# on the east, so that the gather chain ends at the top of the east channel next to the readout. Bank 6
+# faces east because global placement put its lanes there in route-2, where its write bus crossed the
+# middle column in the channel below it. The mask RAM takes the north-west corner, apart
 # from the register bank and the readout in the middle and the east of the north strip.
 set macro_slots {
   mask  {0 2 MY}  bank7 {0 1 R180}  bank4 {0 0 MY}
-  bank6 {1 2 R0}  bank3 {1 1 R180}  bank5 {1 0 R0}
+  bank6 {1 2 MY}  bank3 {1 1 R180}  bank5 {1 0 R0}
   bank0 {2 2 R0}  bank1 {2 1 MX}  bank2 {2 0 R0}
 }
 # Vertical channels west to east, and row channels south to north (south channel, the two pin channels and
@@ -122,6 +123,10 @@ set port_buffer sky130_fd_sc_hd__buf_4
 # A little above the utilization of the rows that remain once the row channels are cut (about half), so that
 # global placement spreads the cells over the vertical channels and the north strip.
 set place_density 0.58
+# Legalization may move a cell up to 1,500 sites and 300 rows, since a buffer that repair puts over a macro
+# or into a full read band can have its nearest free site more than the default 100 rows off (DPL-0036 in
+# the route repair of route-2).
+set legalize_displacement {1500 300}
 set high_fanout_limit 32
 set high_fanout_buffer sky130_fd_sc_hd__buf_8
 set signal_layers {met1 met4}

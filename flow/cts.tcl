@@ -358,7 +358,7 @@ foreach driver $port_drivers {
 }
 puts "cts: $trims delay stages on port branches"
 
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 global_connect
 estimate_parasitics -placement
 stage_report 4_1_tree
@@ -373,7 +373,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -124,11 +124,12 @@ foreach bterm $moved_pins {
 }
 puts "eco: $moved_buffers port buffers moved to their pins"
 
-# The moved nets are routed before their parasitics are estimated, since repair would otherwise time them on
-# the base's routes.
+# The moved nets are routed before the repair, which would otherwise see them on the base's routes. Repair
+# estimates parasitics from placement, because some global routes of the routed base miss a pin of a cell
+# that moved after global routing, and the estimate from global routes stops there (RSZ-0074 on route-2).
 global_route -end_incremental {*}$incremental
 global_route -start_incremental {*}$incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 # repair scope: cells and nets on the timing paths of the moved ports
 set inputs {}
@@ -136,7 +137,7 @@ set outputs {}
 foreach bterm $moved_pins {
   if {[$bterm getIoType] eq "INPUT"} { lappend inputs [$bterm getName] } else { lappend outputs [$bterm getName] }
 }
-set scope {inst {} net {}}
+set scope {inst {} net {} load {}}
 foreach {direction ports} [list -from $inputs -to $outputs] {
   if {$ports eq ""} continue
   foreach path [find_timing_paths $direction [get_ports $ports] -path_delay max -corner slow \
@@ -156,12 +157,17 @@ foreach {direction ports} [list -from $inputs -to $outputs] {
 }
 
 # Every cell and net outside the scope is dont_touch during repair, and so are the registers, macros and
-# clock nets inside it.
+# clock nets inside it. The other loads of a net in the scope stay free, since repair cannot buffer a net
+# ahead of a dont_touch load (RSZ-3006 at an antenna diode on route-2).
+foreach name [dict keys [dict get $scope net]] {
+  foreach iterm [[$block findNet $name] getITerms] { dict set scope load [[$iterm getInst] getName] 1 }
+}
 set held_insts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$inst isDoNotTouch]} continue
-  if {[dict exists $scope inst [$inst getName]] && ![$master isBlock] && ![$master isSequential]} continue
+  set free [expr {[dict exists $scope inst [$inst getName]] || [dict exists $scope load [$inst getName]]}]
+  if {$free && ![$master isBlock] && ![$master isSequential]} continue
   $inst setDoNotTouch 1
   lappend held_insts $inst
 }

@@ -68,7 +68,7 @@ global_connect
 write_checkpoint 3_2_repair
 
 # detailed placement
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 write_checkpoint 3_place

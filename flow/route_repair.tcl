@@ -15,12 +15,22 @@ stage_report 5_2_before
 # cells before the repair
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
 # repair
 # Unchanged cells are locked around legalization, so that only new and resized cells move.
-global_route -start_incremental
+# As in the ECO, the incremental router allows congestion and runs no rip-up rounds, so that it routes the
+# changed nets alone and leaves the others' routes as they are.
+set incremental {-allow_congestion -congestion_iterations 0}
+global_route -start_incremental {*}$incremental
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.02
@@ -31,7 +41,15 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+# Where a new buffer finds no free site near it among the locked cells (DPL-0036 on route-2), every cell
+# is freed and legalized again, and the nets of the cells that moved are routed again as well.
+if {[catch {detailed_placement -max_displacement $legalize_displacement} message]} {
+  puts "route repair: legalization around the locked cells failed ($message), legalizing with every cell free"
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+  }
+  detailed_placement -max_displacement $legalize_displacement
+}
 set added 0
 set changed 0
 set dirty {}
@@ -44,7 +62,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   if {![dict exists $before $name]} {
     incr added
-  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     incr changed
   } else {
     continue
@@ -54,18 +72,40 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
   }
 }
+# Removed buffers and swapped pins change a net's pins without moving a cell, and its old wire would then
+# end off its pins (DRT-1010).
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $dirty [$net getName]]} continue
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    dict set dirty [$net getName] $net
+  }
+}
 dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "route repair: $added cells added, $changed resized or moved, [dict size $dirty] nets to route again"
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion.rpt
+global_route -end_incremental {*}$incremental -congestion_report_file $build/reports/5_2_congestion.rpt
 
 # detailed route of the changed nets
 # ROUTE_ITERATIONS bounds the router's rounds here too (64 by default).
+# The router cannot read back some of its own wires at macro pins and in the outer channel (DRT-1010, a
+# non-orthogonal wire, on 91 nets of route-2). The nets that it names lose their wires and it runs again.
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-detailed_route -output_drc $build/reports/5_2_drc.rpt -droute_end_iter $iterations -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/5_2_drc.rpt -droute_end_iter $iterations -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set named [lsort -unique [lmap {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $output] {set name}]]
+  if {$attempt == 3 || $named eq ""} { error $message }
+  foreach name $named {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "route repair: [llength $named] nets lose wires that the router cannot read, and it runs again"
+}
 check_antennas -report_file $build/reports/5_2_antennas.txt
 write_checkpoint 5_2_repair
 
