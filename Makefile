@@ -1,6 +1,9 @@
 DESIGN    := gladstone_pme
 REVISION  ?= base
 THREADS   ?= 8
+# Rounds of the detailed router. Route-2 gained less with each round after the fifth and still had 8,623
+# violations after round 8, so a build stops there unless told otherwise.
+ROUTE_ITERATIONS ?= 8
 BUILD     := build/flow
 
 PYTHON    ?= python3
@@ -40,7 +43,7 @@ SDC_SHIFT := constraints/shift.sdc
 SDC_ALL   := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/interfaces.sdc constraints/scan.sdc
 PIN_FILE  := constraints/pins_$(REVISION).txt
 
-export DESIGN REVISION THREADS BUILD FLOW_HOME PDK_ROOT SRAM TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_LEF SRAM_LIB
+export DESIGN REVISION THREADS ROUTE_ITERATIONS BUILD FLOW_HOME PDK_ROOT SRAM TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_LEF SRAM_LIB
 export RTL_FILES RTL_INCLUDES RTL_DEFINES CLK_PERIOD_NS DONT_USE SDC_FUNC SDC_SHIFT PIN_FILE
 
 STAMP := scripts/stamp.sh
@@ -125,7 +128,8 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1_grt
 	grep -a -A8 'Resource        Demand' $(BUILD)/logs/5_1_grt.log | tee $(BUILD)/reports/5_1_grt_overflow.txt
 
 $(BUILD)/stamps/5_route: $(BUILD)/5_1_grt.odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/detail_route.tcl $(BUILD)/5_1_grt.odb $(SDC_ALL)
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/detail_route.tcl $(BUILD)/5_1_grt.odb $(SDC_ALL) \
+	  rounds=$(ROUTE_ITERATIONS)
 
 $(BUILD)/5_route.odb: $(BUILD)/stamps/5_route
 	$(call run,5_route,$(OPENROAD) flow/detail_route.tcl)
@@ -133,7 +137,8 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/5_route
 
 # repair on the routed database: sizing and buffering on extracted parasitics, the changed nets routed again
 $(BUILD)/stamps/5_2_repair: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/route_repair.tcl $(BUILD)/5_route.odb $(SDC_ALL)
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/route_repair.tcl $(BUILD)/5_route.odb $(SDC_ALL) \
+	  rounds=$(ROUTE_ITERATIONS)
 
 $(BUILD)/5_2_repair.odb: $(BUILD)/stamps/5_2_repair
 	$(call run,5_2_repair,$(OPENROAD) flow/route_repair.tcl)

@@ -22,7 +22,7 @@ else
 # pins, repair and reroute on the base's routed database
 $(ECO_BUILD)/stamps/5_route: $(BUILD)/6_final.odb FORCE
 	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/eco.tcl $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_PIN_FILE) \
-	  $(SDC_ALL) constraints/interfaces_eco.sdc
+	  $(SDC_ALL) constraints/interfaces_eco.sdc rounds=$(ROUTE_ITERATIONS)
 
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/stamps/5_route
 	$(call eco_run,5_route,ECO_BUILD=$(ECO_BUILD) REVISION=eco PIN_FILE=$(ECO_PIN_FILE) $(OPENROAD) flow/eco.tcl)

@@ -116,8 +116,12 @@ SIGNOFF_OUT ?= build/signoff/full
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT)
 
+# both revisions: the base, then the ECO made from it
 signoff: final
 	@failed=0 ; \
 	$(MAKE) --no-print-directory signoff-run || failed=$$((failed + 1)) ; \
 	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)) ; \
-	echo "signoff: $$failed of 2 parts failed" ; [ $$failed -eq 0 ]
+	$(MAKE) --no-print-directory eco || failed=$$((failed + 1)) ; \
+	$(MAKE) --no-print-directory eco-signoff || failed=$$((failed + 1)) ; \
+	$(MAKE) --no-print-directory REVISION=eco checks || failed=$$((failed + 1)) ; \
+	echo "signoff: $$failed of 5 parts failed" ; [ $$failed -eq 0 ]
