@@ -272,6 +272,26 @@ The records below each row explain the runs that changed the flow.
      - 8,623
      - 461,270
      - 45.4%
+   * - grt-15
+     - scratch (route-2 flow with slice regions)
+     - global route
+     - -1.100 (flow SDC, after the tree)
+     - -20.4 (flow SDC)
+     - +0.028 (fast)
+     - 130,664
+     - not run
+     - 476,488
+     - 46.9%
+   * - grt-16
+     - scratch (route-2 flow with bank 6 in MY)
+     - global route
+     - -0.960 (flow SDC)
+     - -20.6 (flow SDC)
+     - -0.023 (fast)
+     - 6,059
+     - not run
+     - 446,869
+     - 44.0%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -337,8 +357,18 @@ capacitance at each corner. The Liberty's input setup arcs are 0.22 to 0.43 ns s
 ss_100C_1v60, since they carry no derate, and its clock-to-output lies within 0.082 ns. Record:
 ``views.rst``.
 
+Grt-15 and grt-16 ran on the flow of 1f6901c with the changes named, at 7 threads; their setup figures are
+after global route with the flow's SDC on estimated parasitics, except grt-15's, whose figures are after the
+tree. Grt-16 is the floorplan of route-3. Record: ``route3.rst``.
+
 Eco-1 is the ECO revision's flow (``make eco`` with the flow of bd130b6) on route-1's database, at two threads
 and with detailed routing bounded to rounds 0 to 2. It moves the 67 display pins, changes 278 cells (0.70%)
 and reroutes 282 nets. The display and acquisition ports keep positive slack at ss_100C_1v60 against the ECO's
 budgets after routing (``disp_ready`` +0.237 ns, the acquisition inputs +0.768 ns). Sign-off's frozen, sdc
 and constrained checks pass on it. Record: ``eco_first_pass.rst``.
+
+Eco-2 is the ECO script (with the two fixes of ``route3.rst``) on route-2's final database, at 3 threads with
+detailed routing bounded to rounds 0 to 2. It moves the 67 display pins, adds 70 cells, resizes 66 and moves
+66, and reroutes 269 nets. Routed slack against the ECO's budgets at ss_100C_1v60, with the flow's
+extraction: acquisition inputs +0.642 ns, ``disp_ready`` +0.370 ns, display outputs +2.931 ns. No sign-off
+run was made on it. Record: ``route3.rst``.
