@@ -321,3 +321,80 @@ with numbers. Rows 22 to 31 are its findings.
      - Each row's origin is snapped to its own line, and the channels
        take up the rounding, so their heights are nominal within 3.45 um.
      - y-grid test of the floorplan check
+
+Bank 6 turned east
+------------------
+
+Bank 6 was turned from R0 to MY after route-2, so that its write corner
+faces the east channel where global placement put its lanes. The changed
+Floorplan section was reviewed the same way, from the requirements and that
+section alone. Rows 32 to 37 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - The east channel holds the lanes of five banks. At about
+       26,000 um2 a slice after repair that is 130,000 um2 in about
+       192,000 um2 of rows (0.68), and the segments beside rows 1 and 2
+       each hold two slices (0.81).
+     - serious
+     - None yet. Route-2 already had slice 6's lanes in the east channel
+       with the bank facing west. Holding the slices to their channels by
+       regions (grt-15) raised the overflow to 130,664, so bank 6 was
+       turned to follow the placement instead.
+     - the floorplan check's density by region (at most 63.3% against
+       65% in grt-16), and global-route overflow by segment
+       (``runs/route3.rst``)
+   * - 33
+     - The write corners of banks 3 (R180) and 6 (MY) face each other
+       across the 30 um channel at the east end of the middle column, and
+       those of banks 0 and 1 meet at the same junction: about 72 of
+       80 horizontal tracks leave through one cross-section.
+     - serious
+     - Open. A deeper channel there has to come from the north strip,
+       which is full over the middle column as well.
+     - global-route overflow of grt-16, whose second cluster sits at that
+       junction (``runs/route3_grt.png``)
+   * - 34
+     - The placement target of 0.58 lies below the utilization of the rows
+       that remain after the cuts, about 0.60 to 0.64 at 45% overall.
+     - moderate
+     - Open. Global placement counts 721,050 um2 of free rows and
+       suggests a target of 0.56 before and 0.64 after its timing-driven
+       buffering for 90% use of them (GPL-1007). The target is to be
+       derived from the row area in the specification.
+     - global placement log of route-2 and grt-16
+   * - 35
+     - The gather chains end at the top of the east channel, while the
+       mask unit that counts their hits sits in the north-west corner and
+       the fail-flag pins lie east again: about 100 wires cross the north
+       strip for that alone, which the channel demand does not count.
+     - moderate
+     - Open. The mask counters could sit at the chain end, or the chains
+       end at the top of the west channel.
+     - global-route overflow in the north strip over the middle column
+       (``runs/route3.rst``)
+   * - 36
+     - The ECO's 67 display nets cross the north strip from x 358.6 to
+       1,444.2 um with their registers fixed, about 21% of the strip's
+       horizontal tracks, which the base does not reserve.
+     - moderate
+     - Timing holds (a display output needs about 4.9 of 6.93 ns). Tracks
+       are to be reserved in the base's north strip.
+     - eco-1 and eco-2 (``runs/eco_first_pass.rst``, ``runs/route3.rst``):
+       positive routed slack on every moved port
+   * - 37
+     - The specification said that the outer channels carry only port-1
+       pins and the 30 um channel only write corners. The west channel
+       also takes the scan, clock and reset pins, and both row channels
+       hold port-1 pins at their outer ends.
+     - minor
+     - Text corrected.
+     - none needed

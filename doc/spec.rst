@@ -636,11 +636,13 @@ east one. The gather chains end at the top of the east channel next to the
 readout. Bank 6 faces east because global placement put its lanes in the
 east channel when it faced west (route-2), and its write bus then crossed
 the middle column in the channel below it. The outer channels, 20 um wide,
-carry only the port-1 address pins of the outer columns. Rows 0 and 2 read
-on their north edge and row 1 on its south edge, so the 55 um channel
-between rows 0 and 1 holds the read buses of both, the 30 um channel
-between rows 1 and 2 only write corners, and the 20 um south channel only
-the write corners of row 0. The north strip is 125 um high.
+carry the port-1 address pins of the outer columns, and the west one also
+the scan, clock and reset pins. Rows 0 and 2 read on their north edge and
+row 1 on its south edge, so the 55 um channel between rows 0 and 1 holds
+the read buses of both, the 30 um channel between rows 1 and 2 the write
+corners of both rows, and the 20 um south channel the write corners of
+row 0. Both row channels also hold port-1 pins at their outer ends. The
+north strip is 125 um high.
 
 Row channels
 ~~~~~~~~~~~~
