@@ -114,7 +114,7 @@ checks:
 SIGNOFF_OUT ?= build/signoff/full
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # both revisions: the base, then the ECO made from it
 signoff: final
