@@ -90,8 +90,10 @@ global_route -end_incremental {*}$incremental -congestion_report_file $build/rep
 
 # detailed route of the changed nets
 # ROUTE_ITERATIONS bounds the router's rounds here too (64 by default).
-# The router cannot read back some of its own wires at macro pins and in the outer channel (DRT-1010, a
-# non-orthogonal wire, on 91 nets of route-2). The nets that it names lose their wires and it runs again.
+# The router cannot read back some of its own wires at macro pins and pin access points (DRT-1010, a
+# non-orthogonal wire). It stops on the first of them that its workers meet, so the nets that it names lose
+# their wires and it runs again, up to eight times. On route-3 every run met other nets (79 down to 4), and
+# the eighth still stopped.
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -99,7 +101,7 @@ for {set attempt 1} {1} {incr attempt} {
   set output [utl::teeStringEnd]
   if {!$failed} break
   set named [lsort -unique [lmap {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $output] {set name}]]
-  if {$attempt == 3 || $named eq ""} { error $message }
+  if {$attempt == 8 || $named eq ""} { error $message }
   foreach name $named {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

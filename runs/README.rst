@@ -292,6 +292,16 @@ The records below each row explain the runs that changed the flow.
      - not run
      - 446,869
      - 44.0%
+   * - route-3
+     - 2a40730 (grt-16)
+     - detailed route (9 rounds) and GDS; route repair stopped (DRT-1010)
+     - -2.949 (sign-off)
+     - -39.6 (sign-off)
+     - -0.015 (sign-off, fast)
+     - 6,059
+     - 5,493
+     - 459,163
+     - 45.2%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -359,7 +369,10 @@ ss_100C_1v60, since they carry no derate, and its clock-to-output lies within 0.
 
 Grt-15 and grt-16 ran on the flow of 1f6901c with the changes named, at 7 threads; their setup figures are
 after global route with the flow's SDC on estimated parasitics, except grt-15's, whose figures are after the
-tree. Grt-16 is the floorplan of route-3. Record: ``route3.rst``.
+tree. Grt-16 is the floorplan of route-3. Route-3 is grt-16's database through detailed routing at 14
+threads (``ROUTE_ITERATIONS=8``), finished from 5_route by hand since the route-repair stage stopped; its
+timing figures are sign-off's, from the whole ``signoff run --record`` started on 7c1f0d9, and DRC is the
+detailed router's count after its last round. Record: ``route3.rst``.
 
 Eco-1 is the ECO revision's flow (``make eco`` with the flow of bd130b6) on route-1's database, at two threads
 and with detailed routing bounded to rounds 0 to 2. It moves the 67 display pins, changes 278 cells (0.70%)

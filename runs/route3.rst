@@ -97,6 +97,41 @@ and 2, where banks 3 and 6 now both have their write corners (``route3_grt.png``
 the three so far has cleared the middle column, and grt-16 is the best, it went on to detailed routing as
 route-3 without a zero overflow.
 
+Route-3
+-------
+
+Route-3 is grt-16's database through the detail stage at 14 threads with ``ROUTE_ITERATIONS=8`` (1 h 41 min
+with the antenna repair), run by hand from 5_1_grt because the flow's comment had changed since grt-16.
+Antenna repair with diodes ran its three rounds (962, 692, 275, 201, 107 and 88 violations in the router's
+counts). The detailed router converged faster than in route-2:
+
+=====  =========  =========
+round  route-2    route-3
+=====  =========  =========
+0      79,961     65,961
+1      54,410     44,419
+2      52,247     40,204
+3      24,799     16,038
+4      16,911     9,930
+5      13,034     8,140
+6      11,178     6,959
+7      10,059     6,108
+8      8,623      5,493
+=====  =========  =========
+
+With the flow's extraction after detailed routing, setup is -2.838 ns at ss_100C_1v60 (route-2: -8.798 ns),
+hold -0.095 ns at ff_n40C_1v95 (-0.270 ns), 3,325 slew violations (3,971), 203 antenna nets, and
+utilization 45.2%.
+
+The route-repair stage then ran on route-3 at 14 threads with ``ROUTE_ITERATIONS=3``. Repair fixed 514
+slew, 11 fanout and 33 capacitance violations with 285 buffers and 301 resized cells, setup on 24
+endpoints (+0.018 ns after repair, on extracted parasitics and estimates for the new nets) and hold with 14
+buffers (+0.021 ns): 303 cells added, 373 resized or moved, 1,462 nets to route again. Its detailed route
+met DRT-1010 in every run, each time on other nets, and the stage stopped after its eighth run (79, 51,
+24, 15, 9, 5 and 4 nets lost their wires after the first seven; 54 min in all). A first attempt with a
+limit of three runs had stopped the same way. The finish stage and the sign-off run therefore took route-3
+from 5_route without the repair, as for route-2.
+
 Route repair on route-2
 -----------------------
 

@@ -5,17 +5,17 @@ gladstone_pme,bench_power_from_ns,140878
 gladstone_pme,bench_power_to_ns,232528
 gladstone_pme,bench_readout_cycles,2047
 gladstone_pme,bench_sweep_cycles,518
-gladstone_pme,cell_area_um2,448644
+gladstone_pme,cell_area_um2,446537
 gladstone_pme,core_area_um2,3.57683e+06
 gladstone_pme,die_area_um2,3.61959e+06
 gladstone_pme,die_aspect,1.62915
-gladstone_pme,excepted_endpoints,5376
+gladstone_pme,excepted_endpoints,5372
 gladstone_pme,exceptions,8
-gladstone_pme,hold_slack_ns,-0.201139
+gladstone_pme,hold_slack_ns,-0.015256
 gladstone_pme,max_delays_ns,53.333
 gladstone_pme,period_ns,13.333
-gladstone_pme,power_mw,182.422
-gladstone_pme,setup_slack_ns,-8.62734
+gladstone_pme,power_mw,182.096
+gladstone_pme,setup_slack_ns,-2.94897
 gladstone_pme,synth_cells,30835
-gladstone_pme,timed_endpoints,29830
-gladstone_pme,wire_length_um,2.70134e+06
+gladstone_pme,timed_endpoints,29822
+gladstone_pme,wire_length_um,2.57315e+06
