@@ -249,7 +249,7 @@ report_port_slacks global
 # wires alone for its first three rounds (0 to 2) and then rips up around every violation, so a base that
 # still has violations is routed with ROUTE_ITERATIONS=2.
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1
+detailed_route_again $build/reports/5_route_drc.rpt $iterations
 check_antennas -report_file $build/reports/5_route_antennas.txt
 write_checkpoint 5_route
 

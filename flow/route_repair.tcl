@@ -89,25 +89,10 @@ global_connect
 global_route -end_incremental {*}$incremental -congestion_report_file $build/reports/5_2_congestion.rpt
 
 # detailed route of the changed nets
-# ROUTE_ITERATIONS bounds the router's rounds here too (64 by default).
-# The router cannot read back some of its own wires at macro pins and pin access points (DRT-1010, a
-# non-orthogonal wire). It stops on the first of them that its workers meet, so the nets that it names lose
-# their wires and it runs again, up to eight times. On route-3 every run met other nets (79 down to 4), and
-# the eighth still stopped.
+# ROUTE_ITERATIONS bounds the router's rounds here too (64 by default). On route-3 every rerun of
+# detailed_route_again met other nets (79 down to 4), and the eighth still stopped.
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/5_2_drc.rpt -droute_end_iter $iterations -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set named [lsort -unique [lmap {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $output] {set name}]]
-  if {$attempt == 8 || $named eq ""} { error $message }
-  foreach name $named {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "route repair: [llength $named] nets lose wires that the router cannot read, and it runs again"
-}
+detailed_route_again $build/reports/5_2_drc.rpt $iterations
 check_antennas -report_file $build/reports/5_2_antennas.txt
 write_checkpoint 5_2_repair
 

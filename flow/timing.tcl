@@ -129,3 +129,34 @@ proc annotate_routed {name} {
   read_spef -corner slow $::build/$name.spef
   read_spef -corner fast $::build/$name.spef
 }
+
+# Detailed route of a database that is routed already. The router stops on some of its own earlier wires
+# (DRT-1010, a non-orthogonal wire at a macro pin or pin access point) and on a pin that it finds no access
+# point for after a change nearby (DRT-1231). The nets that it names lose their wires and it runs again, up
+# to eight times.
+proc detailed_route_again {report iterations} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} return
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $output] {
+      lappend nets [$block findNet $name]
+    }
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$iterm ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    set nets [lsort -unique [lsearch -all -inline -not -exact $nets NULL]]
+    if {$attempt == 8 || $nets eq ""} { error $message }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "detailed route: [llength $nets] nets lose their wires, and the router runs again"
+  }
+}

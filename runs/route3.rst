@@ -178,3 +178,19 @@ Slacks are against the ECO's budgets, with the flow's SDC and extraction. The EC
 cells, resized 66 and moved 66 (202 of the base's cells), and rerouted 269 nets, in 57 min 34 s. The router
 counted 32,467 violations after round 2 on a base that already had 8,623, so the run shows the script's
 figures, not a clean layout.
+
+ECO on route-3 (eco-3)
+----------------------
+
+On route-3's final database (at 8 threads, then 12) the ECO moved the 67 pins, added 73 cells, resized 67
+and moved 66, and rerouted 273 nets. Slack after its global route, against the ECO's budgets: acquisition
+inputs +1.854 ns, ``acq_ready`` +4.472 ns, ``disp_ready`` +0.255 ns, display outputs +3.512 ns (base:
++1.802, +4.425, +0.907 and +3.571 ns). Its first detailed route stopped on a pin that it found no access
+point for, on a net that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_hits/pair_counts\[17\]_reg/RESET_B does not have access point
+
+The ECO and the route-repair stage now share one procedure that takes the wires off the nets named in
+DRT-1010 and DRT-1231 and routes again. On eco-3 it took the one net's wires off and started the second
+route, which had not finished when these figures were written.
+
