@@ -191,6 +191,8 @@ point for, on a net that the ECO had not touched::
     [ERROR DRT-1231] Pin u_hits/pair_counts\[17\]_reg/RESET_B does not have access point
 
 The ECO and the route-repair stage now share one procedure that takes the wires off the nets named in
-DRT-1010 and DRT-1231 and routes again. On eco-3 it took the one net's wires off and started the second
-route, which had not finished when these figures were written.
+DRT-1010 and DRT-1231 and routes again. On eco-3 it took the one net's wires off, and the second route ran
+its three rounds (38,066 violations counted after round 2, on a base with 5,493). Routed slack with the flow's
+extraction: acquisition inputs +1.762 ns, ``acq_ready`` +4.394 ns, ``disp_ready`` -0.088 ns (a miss, on
+the path from the moved pin to ``u_readout/fifo_count[4]_reg``) and display outputs +3.044 ns.
 
