@@ -4,6 +4,11 @@ THREADS   ?= 8
 # Rounds of the detailed router. Route-2 gained less with each round after the fifth and still had 8,623
 # violations after round 8, so a build stops there unless told otherwise.
 ROUTE_ITERATIONS ?= 8
+# The database that the finish stage starts from. The route-repair stage (5_2_repair) has not completed on any
+# routed database: its detailed route stops on DRT-1010, non-orthogonal wires in nets that the stage did not
+# change, and every rerun names other nets (runs/route3.rst). Until it completes, the finish stage starts from
+# the detailed route; FINISH_FROM=5_2_repair puts the stage back in the build.
+FINISH_FROM ?= 5_route
 BUILD     := build/flow
 
 PYTHON    ?= python3
@@ -43,7 +48,7 @@ SDC_SHIFT := constraints/shift.sdc
 SDC_ALL   := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/interfaces.sdc constraints/scan.sdc
 PIN_FILE  := constraints/pins_$(REVISION).txt
 
-export DESIGN REVISION THREADS ROUTE_ITERATIONS BUILD FLOW_HOME PDK_ROOT SRAM TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_LEF SRAM_LIB
+export DESIGN REVISION THREADS ROUTE_ITERATIONS FINISH_FROM BUILD FLOW_HOME PDK_ROOT SRAM TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_LEF SRAM_LIB
 export RTL_FILES RTL_INCLUDES RTL_DEFINES CLK_PERIOD_NS DONT_USE SDC_FUNC SDC_SHIFT PIN_FILE
 
 STAMP := scripts/stamp.sh
@@ -147,8 +152,8 @@ $(BUILD)/5_2_repair.odb: $(BUILD)/stamps/5_2_repair
 # finish: fill, final database, netlist and GDS
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
-$(BUILD)/stamps/6_final: $(BUILD)/5_2_repair.odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/finish.tcl $(BUILD)/5_2_repair.odb $(SDC_ALL)
+$(BUILD)/stamps/6_final: $(BUILD)/$(FINISH_FROM).odb FORCE
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/finish.tcl $(BUILD)/$(FINISH_FROM).odb $(SDC_ALL) from=$(FINISH_FROM)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/stamps/6_final
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)

@@ -55,4 +55,4 @@ eco-count: $(ECO_BUILD)/6_final.odb
 	  LIMIT_PCT=$(ECO_LIMIT_PCT) $(OPENROAD) scripts/eco_count.tcl) && grep -E "^(FAIL|eco count)" $(ECO_BUILD)/logs/eco_count.log
 
 eco-signoff:
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco

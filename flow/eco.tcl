@@ -181,9 +181,10 @@ foreach net [$block getNets] {
 puts "eco: repair scope [dict size [dict get $scope inst]] cells and [dict size [dict get $scope net]] nets"
 
 # Pin swaps and cloning connect cells to their side inputs' nets, which are dont_touch, and stop repair_timing
-# with ODB-0373.
+# with ODB-0373. The margin: on eco-3, disp_ready lost 0.343 ns from global route (+0.255) to the routed
+# database (-0.088), so repair aims 0.5 ns above the budgets on placement parasitics.
 repair_design
-repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing -setup -setup_margin 0.5 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 foreach inst $held_insts { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 

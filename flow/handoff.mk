@@ -112,9 +112,12 @@ checks:
 
 # sign-off
 SIGNOFF_OUT ?= build/signoff/full
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, the release's way
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # both revisions: the base, then the ECO made from it
 signoff: final
