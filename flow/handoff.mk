@@ -72,10 +72,16 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/stamp $(VIEW_SDC) $(call SPEF_INPUT,ss_100C_1
 	$(call VIEW_RUN,sdc_$*,VIEW=sdc MODE=$* CORNER_LIB=$(LIB_ss_100C_1v60) PARASITICS=$(call SPEF_OF,ss_100C_1v60))
 
 # committed views of the revision
-# Views of a placed database or of one with open nets are trials, and are never copied.
+# Views of a placed database are trials, and are never copied. Views of a routed database with drivers that
+# lack full parasitics are copied only with ACCEPT_OPEN=1, for a release that goes out with its routing open;
+# views/REVISION/README.rst then says how many drivers those are.
 views-copy: $(VIEWS)/$(DESIGN).lef $(LIB_FILES)
 	@for log in $(CORNERS:%=$(VIEWS)/logs/lib_%.log); do \
-	  grep -q "^views: wrote" $$log && ! grep -q "TRIAL ONLY" $$log || { echo "views-copy: $$log is no release view"; exit 1; }; \
+	  grep -q "^views: wrote" $$log || { echo "views-copy: $$log wrote no view"; exit 1; }; \
+	  ! grep -q "TRIAL ONLY, parasitics estimated from placement" $$log || { echo "views-copy: $$log is a placement trial"; exit 1; }; \
+	  ! grep -q "TRIAL ONLY" $$log || [ "$(ACCEPT_OPEN)" = 1 ] || \
+	    { echo "views-copy: $$log is no release view (ACCEPT_OPEN=1 copies views with open drivers)"; exit 1; }; \
+	  grep -h "TRIAL ONLY" $$log || true; \
 	done
 	mkdir -p views/$(REVISION)
 	cp $^ views/$(REVISION)/

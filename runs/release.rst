@@ -1,0 +1,96 @@
+Release 1.0 run
+===============
+
+``make signoff`` ran once from a clean clone of 6707e22, with ``build/`` a link to an empty cache folder, as::
+
+    make signoff THREADS=14 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
+
+It builds the base revision from the RTL to its GDS, runs the whole ``signoff run --record`` and the project's
+checks on it, then makes the ECO revision from the base's routed database, and runs the ECO's whole sign-off
+and checks. The clone lay beside the project's other checkouts, so sign-off compared the specification's lock
+there. The run started at 02:57 UTC on 2026-12-21; a route-repair trial on another database shared the
+machine until 05:43, at 4 threads and the lowest priority.
+
+Stages of the base
+------------------
+
+=========================  ==========  =====================================================
+stage                      elapsed     result
+=========================  ==========  =====================================================
+synthesis                  56 s        30,835 cells
+floorplan, pins, grid      37 s
+global placement           4 min 47 s
+detailed placement         1 min 3 s
+clock trees and repair     6 min 39 s  setup +0.064 ns, hold +0.051 ns (flow SDC, placement)
+global route and antennas  6 min 44 s  overflow 6,059; setup -0.960 ns (estimated)
+detailed route, 9 rounds   1 h 59 min  5,493 violations
+finish and GDS             4 min 19 s  53,615 cells, 45.2% routed utilization
+sign-off run               38 min      SIGNOFF OPEN, 22 checks pass
+project checks             5 min       0 failed
+=========================  ==========  =====================================================
+
+Global route by layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            212643        120618           56.72%             3 /  1 / 3332
+    met2            208430        116544           55.92%             1 /  4 / 1544
+    met3            182749         79160           43.32%             3 /  0 / 997
+    met4            111875         41952           37.50%             1 /  2 / 186
+    Total           715697        358274           50.06%             8 /  7 / 6059
+
+Detailed-route violations after each round: 65,961, 44,419, 40,204, 16,038, 9,930, 8,140, 6,959, 6,108 and
+5,493. The clock trees, global route, detailed route and sign-off figures are those of route-3 to the last
+digit (``route3.rst``): route-3 is the same flow at the same thread count in detailed routing, so the release
+database is route-3 rebuilt from committed files. The finish stage starts from the detailed route
+(``FINISH_FROM=5_route``), since the route-repair stage has not completed on any routed database (below).
+
+Base sign-off
+-------------
+
+``signoff run signoff/gladstone_pme.toml -j 10 --record``: SIGNOFF OPEN (not signed off). 22 checks pass: lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+power, ir, corners, parasitics, sdc, constrained, exceptions and goals. Open, each on its pending row:
+
+============  ==========================================================================================
+check         what fails
+============  ==========================================================================================
+routing       13 of 17 rule classes (the router's 5,329 violations in sign-off's count)
+antenna       203 nets, the worst net15175 on met3 at a register-bank gate (ratio 1,453.65, at most 400)
+drc           9 of 12 rules
+lvs           91 shorts; 11,610 places where a wire touches an SRAM's inner met1
+slack         setup -2.949 ns at ss_100C_1v60 in func (46 of 13,061 endpoints, 39.62 ns in all); hold
+              -0.015 ns at ff_n40C_1v95 (9 endpoints, ``acq_data[61]`` to its ingest register)
+clocks        clk port registers spread 0.513 ns at ss_100C_1v60 in func (at most 0.5); clock-pin slew
+              170.75 ps at tt_025C_1v80 on 14 of 5,876 pins (at most 150)
+electrical    3,622 slew pins at ss_100C_1v60 (worst 1.687 ns); ``dout0`` of the mask RAM up to 124.3 fF
+rebuilt       no LEF or Liberty committed in ``views/base`` when the run started
+============  ==========================================================================================
+
+Figures: power 182.1 mW (macros 145.5 mW, an estimate on the SRAM's typical-only model), IR drop 0.437%
+(7.87 mV, an estimate), wiring 2.573 m, die 2,428.34 x 1,490.56 um (3.62 mm2, aspect 1.629), clk arrival mean
+2.946 ns at ss_100C_1v60, 1.652 ns at tt_025C_1v80, 1.075 ns at ff_n40C_1v95; hclk 2.144, 1.210 and 0.791 ns.
+``runs/signoff.csv``, written by this run, equals the one written by route-3's run to the digit.
+
+Project checks on the base (``make checks``): scan shift passes through all 8 chains (5,876 flops) of the routed
+netlist; the four-state run passes (3,043 samples, RTL and netlist); the mutant proofs pass; the routed-stage
+check has no failure and two open items on their pending rows, 361 drivers without full parasitics and clk
+insertion 3.529 ns at most against 3.5 ns (mean 2.943 ns, 5,226 sinks, on the views' ss_100C_1v60 extraction);
+hclk 2.203 ns at most.
+
+ECO revision
+------------
+
+The ECO half of the run was still going when this record was first written.
+
+Route repair with more reruns
+-----------------------------
+
+Beside the release, the route-repair stage ran once more on route-3's routed database, at 4 threads with
+``ROUTE_ITERATIONS=3``, with its rerun procedure allowed twenty runs and stopped when a run names no new net.
+Before it, the DEF of the routed database and the DEF after each repair step (``repair_design``, setup repair,
+hold repair, and the wires taken off the 1,462 changed nets) were searched for a path segment that is neither
+horizontal nor vertical; none has one, so the wires that the router names are not so in the database, and the
+router forms them when it loads them. Each run names nets in the first region where it meets one: 79, 51, 24,
+15, 9, 5, 4, 2 and 1 nets in the first fifth of the die's first round, then 59 in the next region at the
+tenth run, 2 h 38 min in. It was stopped there, since at that rate the stage would take many hours, and the
+change was not kept. The finish stage goes on starting from the detailed route.
