@@ -98,9 +98,11 @@ First review
      - Each bank's read capture register sits in the pin channel within
        100 um of the ``dout1`` pins.
      - read-data distance in the floorplan check: 0 of 282 loads beyond
-       100 um in route-2 (57 in grt-10), since the capture registers are
-       set beside their pins; sign-off's electrical check, open on other
-       pins in route-2
+       100 um in the release run (route-2 too; 57 in grt-10), since the
+       capture registers are set beside their pins; in sign-off's
+       electrical check of the release run no ``dout1`` pin is over its
+       capacitance limit (the 33 pins over are all bits of the mask
+       RAM's ``dout0``); closed for ``dout1``
    * - 10
      - ``(p * f + 128) >> 8`` equals p whenever ``p * (256 - f) <= 128``,
        so at f = 255 pixels up to 128 never fade.
@@ -128,9 +130,10 @@ First review
      - minor
      - Halos of 10 um or less, each origin 5.16 um above a 6.9 um line, pin
        channels of about 50 um.
-     - halo and y-grid in the floorplan check; global-route overflow,
-       open: 9,372 in route-2 on the redesigned floorplan (20,958 in
-       grt-10, 50,308 in grt-3)
+     - halo and y-grid in the floorplan check pass; global-route overflow
+       stays open: 6,059 in the release run on route-3's floorplan (9,372
+       in route-2, 20,958 in grt-10, 50,308 in grt-3), over the middle
+       column rather than at the macros' edges
    * - 14
      - The SRAM read window is 5.0 ns, not 5.5, and the broadcast reaches
        2.37 mm, not 2 mm.
@@ -144,9 +147,11 @@ First review
        3.5 ns.
      - minor
      - A designed trunk from a pin near the middle of the west edge.
-     - sign-off's clock figures of route-2: clk mean arrival 2.96 ns at
-       ss_100C_1v60 after routing (4.55 ns after the tree in cts-6); the
-       routed maximum is not yet measured (``runs/cts_redesign.rst``)
+     - the routed-stage check of the release run: clk insertion 3.529 ns
+       at most, 2.943 ns on the mean at ss_100C_1v60 (sign-off: mean
+       2.946 ns), so the mean meets the limit and the maximum misses it by
+       0.029 ns on branches detoured by the routing violations; open in
+       ``signoff/pending`` (``runs/release.rst``, ``runs/cts_redesign.rst``)
 
 Second review
 -------------

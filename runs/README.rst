@@ -302,6 +302,16 @@ The records below each row explain the runs that changed the flow.
      - 5,493
      - 459,163
      - 45.2%
+   * - release
+     - 6707e22
+     - ``make signoff`` from a clean clone: GDS, whole sign-off and checks of both revisions
+     - -2.949 (sign-off)
+     - -39.6 (sign-off)
+     - -0.015 (sign-off, fast)
+     - 6,059
+     - 5,493
+     - 459,163
+     - 45.2%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -385,3 +395,7 @@ detailed routing bounded to rounds 0 to 2. It moves the 67 display pins, adds 70
 66, and reroutes 269 nets. Routed slack against the ECO's budgets at ss_100C_1v60, with the flow's
 extraction: acquisition inputs +0.642 ns, ``disp_ready`` +0.370 ns, display outputs +2.931 ns. No sign-off
 run was made on it. Record: ``route3.rst``.
+
+The release run is ``make signoff`` from a clean clone of 6707e22, at 14 threads in every stage and ``-j 10``
+in the sign-off runs, with ``SIGNOFF_FLAGS=--record``. Its base revision equals route-3 in every figure from
+the tree to sign-off, so route-3's database is rebuilt from committed files. Record: ``release.rst``.
