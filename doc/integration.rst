@@ -55,21 +55,24 @@ it. The figures so far are listed below.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 2.96 ns
-     - 1.66 ns
-     - 1.08 ns
+     - 2.946 ns
+     - 1.652 ns
+     - 1.075 ns
    * - ``hclk``
-     - 2.18 ns
-     - 1.22 ns
-     - 0.80 ns
+     - 2.144 ns
+     - 1.210 ns
+     - 0.791 ns
 
-These are sign-off's figures for route-2 (the redesigned floorplan and
-tree, finished from its detailed route), with the 5% derate. Port budgets
-count from these means. The spread of ``clk`` arrivals is 1.99 ns; the
-routed maximum at a single pin has not yet been measured on route-2, and
-route-2 still holds detailed-route violations, so the figures will move
-once the routing is clean. Figures at the SRAM clock pins are estimates,
-since the macro has a typical-only model.
+These are sign-off's figures for the release run of the base revision (the
+floorplan of route-3, finished from its detailed route), with the 5%
+derate. The ECO keeps the clock tree, so they stand for both revisions.
+Port budgets count from these means. The spread of ``clk`` arrivals is
+1.67 ns, and the routed maximum at a single pin is 3.529 ns, over the
+3.5 ns limit (mean 2.943 ns on the views' own extraction, without derate;
+the routed-stage check of the release run). The layout still holds
+detailed-route violations, so the figures will move once the routing is
+clean. Figures at the SRAM clock pins are estimates, since the macro has a
+typical-only model.
 
 Resets
 ------
@@ -201,9 +204,11 @@ and wire delay. A neighbour clocked late loses setup margin on the block's
 inputs and must cover hold on the block's outputs with wire delay.
 
 The block holds its own port registers within 0.5 ns of the mean in
-``func`` and 1.2 ns in ``shift``. In cts-10 every group lay within that
-spread except the scan-out register of chain 6, at 0.61 ns ahead of the
-``clk`` mean. The Liberty views are written with propagated clocks, so
+``func`` and 1.2 ns in ``shift``. In the release run the ``clk`` port
+registers spread 0.513 ns at ss_100C_1v60 in ``func``
+(``u_readout/fifo_data[5][62]_reg`` at 3.459 ns against the mean of
+2.946 ns), just over the limit, and lie within it at the other corners
+and in ``shift``; the ``hclk`` ones spread 0.205 ns. The Liberty views are written with propagated clocks, so
 their arcs count from the clock pins and include the block's tree.
 
 Pins
@@ -297,10 +302,10 @@ met4 ring, which the met5 straps cross and join on its west and east bars.
 The cell rails are on met1, 0.48 um wide.
 
 The static drop may be at most 3% of 1.8 V (54 mV) on each rail, at the
-workload's power plus 12 mW for each SRAM. In route-1 it was 8.56 mV
-(0.48%) on vccd1 and 8.21 mV on vssd1 at 179.54 mW in all. These figures
-are estimates, since the SRAM has typical-only views. The redesigned
-floorplan has the same grid but no drop figure yet.
+workload's power plus 12 mW for each SRAM. In the release run of the base
+it was 7.87 mV (0.437%) at 182.1 mW in all (route-1: 8.56 mV on vccd1 at
+179.54 mW). These figures are estimates, since the SRAM has typical-only
+views.
 
 Layers
 ------
@@ -444,28 +449,30 @@ says so, on the sign-off command's verdict SIGNOFF PASS. The items below
 stand in ``signoff/pending`` or in the README's open items. Route-1 figures
 are on the earlier floorplan.
 
-* No views of the current design are committed, and ``views/base`` and
-  ``views/eco`` hold only their notes. The redesigned floorplan has been
-  taken through detailed routing as route-2 (Floorplan redesign, in the run
-  records), which still holds routing violations.
-* Layout. Route-2 leaves 8,284 detailed-route violations (met1 and met2
-  shorts and spacing) and 229 antenna nets, from the 9,372 units of
-  global-route overflow in and over the middle column's north strip. DRC
-  and LVS were last run on route-1 (17 of 20 DRC rules fail, 402 shorts).
-* Timing. Route-2 has setup WNS -8.627 ns at ss_100C_1v60 on detoured
-  wires, and hold WNS -0.168 ns at ss_100C_1v60 and -0.132 ns at
-  ff_n40C_1v95; no repair ran after its detailed route.
-* Clocks. Route-2 has ``clk`` port registers spread 0.774 ns at
-  ss_100C_1v60 in ``func`` against 0.5 ns, and 154.8 ps of clock-pin slew
-  on 4 pins at tt_025C_1v80 against 150 ps.
-* Electrical. Route-2 has 4,368 pins over the 0.75 ns slew limit and 76
-  over their capacitance limit at ss_100C_1v60, the mask RAM's ``dout0``
-  among them.
-* The sign-off record (``runs/signoff.csv``) is not written yet.
-* The ECO flow has run once, on route-1's database (ECO first pass, in the
-  run records), and not yet on a signed-off base. Its 67 display nets cross
-  the north strip, whose tracks the base already fills, and no track
-  reservation is built (row 27 of the Design review).
+* Layout. The release run (route-3's floorplan, rebuilt from committed
+  files) leaves 5,493 detailed-route violations in the router's count
+  (5,329 in sign-off's; met1 and met2 shorts and spacing) and 203 antenna
+  nets, from 6,059 units of global-route overflow over the middle macro
+  column. DRC fails 9 of 12 rules, and LVS finds 91 shorts and 11,610
+  places where a wire touches an SRAM's inner met1.
+* Timing. Setup WNS -2.949 ns at ss_100C_1v60 on 46 endpoints, on wires
+  detoured round the violations, and hold WNS -0.015 ns at ff_n40C_1v95 on
+  9 endpoints (``acq_data[61]`` to its ingest register); no repair runs
+  after detailed routing, since the route-repair stage has not completed.
+* Clocks. ``clk`` port registers spread 0.513 ns at ss_100C_1v60 in
+  ``func`` against 0.5 ns; 14 clock pins reach 170.75 ps of slew at
+  tt_025C_1v80 against 150 ps; the routed maximum insertion is 3.529 ns.
+* Electrical. 3,622 pins over the 0.75 ns slew limit at ss_100C_1v60, and
+  the mask RAM's ``dout0`` drives up to 124.3 fF against 27.56 fF.
+* Views. The LEF and Liberty views of the base revision's release
+  database are committed although 361 of its drivers lack full
+  parasitics (the nets that the router leaves open); the arcs through
+  those nets are approximate. They carry neither the SDC's 5% derate nor
+  a driving cell on the inputs: at ss_100C_1v60 their clock-to-output
+  arcs are up to 0.62 ns shorter than the block's own timing with both
+  (``runs/release.rst``), so the top applies its own drivers and
+  derates.
+* The ECO revision inherits the base's layout and its open items.
 * Four mutants survive sign-off's bench run, above the bars of 26 of 30
   and 14 of 20. Two of them are proved to change no output by
   ``make mutant-proofs``.

@@ -77,6 +77,48 @@ check has no failure and two open items on their pending rows, 361 drivers witho
 insertion 3.529 ns at most against 3.5 ns (mean 2.943 ns, 5,226 sinks, on the views' ss_100C_1v60 extraction);
 hclk 2.203 ns at most.
 
+Base views and their port timing
+--------------------------------
+
+``make views REVISION=base`` with ``OPEN_DRIVERS=400`` built every view of the release database after the
+run's checks; each Liberty log says ``TRIAL ONLY, 361 drivers without full parasitics``, the nets that the
+router leaves open. The LEF and the three Liberty files are committed in ``views/base``, so that the top
+has the block's abstract and arcs while routing stays open. They were copied by ``make views-copy
+REVISION=base ACCEPT_OPEN=1`` in a scratch clone holding the release's final database and views, where make
+rebuilt the views: each rebuilt file equals the release run's to the byte. There, without ``ACCEPT_OPEN``
+the copy stops (``is no release view``), and with a Liberty log marked as a placement trial it stops too
+(``is a placement trial``). ``signoff run --only rebuilt`` in that clone then passes its four items (it
+fails only on the pending row, which is removed). Since the release run, ``make signoff`` builds the LEF
+and Liberty views ahead of each sign-off run, with ``OPEN_DRIVERS`` at the release database's 361, so that
+sign-off's rebuilt check has them to compare; in the release run it had none, and failed on that.
+
+The port timing was compared at seven ports with an own OpenSTA session (not part of the flow) on the routed
+netlist, sign-off's SPEF of each corner and the project's ``func`` SDC. For an input, the figure is the setup
+requirement at the port: the period less the uncertainty, the slack and the port's arrival; for an output,
+the data arrival at the port from the launching edge, at the SDC's 10 fF load. The Liberty's figure is the
+larger of rise and fall, interpolated at 10 fF for outputs.
+
+=============  ==========  =========================  =========================  =========================
+port           figure      ss_100C_1v60               tt_025C_1v80               ff_n40C_1v95
+                           Liberty / STA              Liberty / STA              Liberty / STA
+=============  ==========  =========================  =========================  =========================
+acq_valid      setup       1.130 / 1.026              0.437 / 0.374              0.243 / 0.197
+disp_ready     setup       2.839 / 2.835              1.231 / 1.215              0.626 / 0.606
+ahb_haddr[3]   setup       5.454 / 5.717              2.518 / 2.645              1.450 / 1.530
+acq_ready      clk to out  4.184 / 4.806              2.295 / 2.635              1.483 / 1.705
+disp_valid     clk to out  4.278 / 4.900              2.351 / 2.689              1.519 / 1.742
+ahb_hreadyout  clk to out  3.722 / 4.085              2.045 / 2.242              1.310 / 1.435
+ahb_hrdata[3]  clk to out  4.004 / 4.384              2.148 / 2.351              1.372 / 1.502
+=============  ==========  =========================  =========================  =========================
+
+The clock-to-output arcs are 0.13 to 0.62 ns shorter than the STA figures, and the ``hclk`` input setup
+arcs up to 0.26 ns shorter. The same session at ss_100C_1v60 without the SDC's derates and without its
+driving cell on the inputs, as the views are written, gives 1.121, 2.834 and 5.450 ns of setup and 4.162,
+4.251, 3.687 and 3.971 ns of clock-to-output: within 0.035 ns of the Liberty at every one of the seven
+ports. So the difference is the 5% late derate and the ``sky130_fd_sc_hd__buf_2`` that the SDC puts on
+every input, ``clk`` and ``hclk`` among them, which the top applies with its own drivers and derates. The
+seven paths run between the ports and their registers and pass no SRAM.
+
 ECO revision
 ------------
 
