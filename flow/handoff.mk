@@ -125,10 +125,10 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-# The committed LEF and Liberty views come from the release's database, whose detailed route leaves nets open
-# (views/base/README.rst). Sign-off holds them to views rebuilt from the database just made, so they are
-# built first, with as many drivers without full parasitics allowed as the release's database has. A
-# database with more stops the views, and sign-off's rebuilt check then fails.
+# The committed LEF and Liberty views come from the release's databases, whose detailed route leaves nets open
+# (views/base/README.rst and views/eco/README.rst: 361 drivers without full parasitics in each). Sign-off holds
+# them to views rebuilt from the databases just made, so they are built first, with as many open drivers
+# allowed. A database with more stops the views, and sign-off's rebuilt check then fails.
 VIEW_OPEN_DRIVERS ?= 361
 
 # both revisions: the base, then the ECO made from it
@@ -138,6 +138,7 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-run || failed=$$((failed + 1)) ; \
 	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)) ; \
 	$(MAKE) --no-print-directory eco || failed=$$((failed + 1)) ; \
+	OPEN_DRIVERS=$(VIEW_OPEN_DRIVERS) $(MAKE) --no-print-directory REVISION=eco views-lef views-lib || failed=$$((failed + 1)) ; \
 	$(MAKE) --no-print-directory eco-signoff || failed=$$((failed + 1)) ; \
 	$(MAKE) --no-print-directory REVISION=eco checks || failed=$$((failed + 1)) ; \
-	echo "signoff: $$failed of 6 parts failed" ; [ $$failed -eq 0 ]
+	echo "signoff: $$failed of 7 parts failed" ; [ $$failed -eq 0 ]

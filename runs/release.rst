@@ -122,7 +122,34 @@ seven paths run between the ports and their registers and pass no SRAM.
 ECO revision
 ------------
 
-The ECO half of the run was still going when this record was first written.
+``make eco`` ran from 06:04 to 08:43 on the base's final database, at 14 threads with nine detailed-route
+rounds: it moved the 67 display pins to the west end of the north edge, moved their port buffers beside
+them, added 74 cells, resized 68 and moved 66 (``make eco-count``: 259 changed cells with their
+neighbours' legalization, 0.60% of the base, within 5%), and rerouted 279 nets. Port slack at
+ss_100C_1v60 against the ECO's budgets, with the flow's extraction:
+
+==============  ================  ==================  ================
+ports           base database     ECO, global route   ECO, routed
+==============  ================  ==================  ================
+acq inputs      +1.802 ns         +1.854 ns           +1.754 ns
+``acq_ready``   +4.425 ns         +4.472 ns           +4.387 ns
+``disp_ready``  +0.907 ns         +0.581 ns           +0.250 ns
+display outs    +3.571 ns         +3.512 ns           +3.130 ns
+==============  ================  ==================  ================
+
+The 0.5 ns repair margin of 6707e22 took ``disp_ready`` from eco-3's -0.088 ns to +0.250 ns after routing.
+The first detailed route stopped 70% into its first round on a pin without an access point on a net that
+the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_hits/pair_counts\[17\]_reg/RESET_B does not have access point
+
+as on eco-3. The rerun took that net's wires off and ran in the same session; it began with the first run's
+14,438 violations already counted (``Completing 10% with 14438 violations``), so the router keeps its
+state between the two calls, and its rounds then ended at 40,235, 38,252, 38,093, 35,135, 33,277, 31,721,
+30,547, 29,666 and 29,291 violations, against the base's 5,493. A rerun in a session of its own, or a
+route of the changed nets alone against the others held as special wires, is the fix to try next.
+
+The ECO's whole sign-off run was still going when this part was written.
 
 Route repair with more reruns
 -----------------------------

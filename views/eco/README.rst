@@ -21,5 +21,16 @@ here. Sign-off's rebuilt check holds each file to the one just built.
    * - ``gladstone_pme_ff_n40C_1v95.lib``
      - Liberty timing model, ``func``, fast corner
 
-The folder holds only this note until the release's database is routed.
+The files here are generated: ``scripts/views.tcl`` wrote them, run by
+``make views REVISION=eco`` on the ECO database of the release run
+(``runs/release.rst``, a clean clone of 6707e22). That database is not
+signed off (SIGNOFF OPEN): it holds the detailed router's unresolved
+violations, and 361 drivers lack full parasitics, so the
+Liberty arcs through those nets are approximate, and the logs of the
+Liberty views say TRIAL ONLY. They were copied with
+``make views-copy REVISION=eco ACCEPT_OPEN=1`` so that the top has the
+block's abstract and arcs while the block's routing stays open. The
+Liberty arcs carry neither the SDC's 5% derate nor a driving cell on the
+inputs; the top applies its own.
+
 The GDS, netlist, SPEF and SDC views are built, never committed.
