@@ -19,3 +19,23 @@ gladstone_pme,setup_slack_ns,-2.94897
 gladstone_pme,synth_cells,30835
 gladstone_pme,timed_endpoints,29822
 gladstone_pme,wire_length_um,2.57315e+06
+gladstone_pme-eco,bench_concurrent_readout_cycles,2047
+gladstone_pme-eco,bench_ingest_cycles,2040
+gladstone_pme-eco,bench_power_from_ns,140878
+gladstone_pme-eco,bench_power_to_ns,232528
+gladstone_pme-eco,bench_readout_cycles,2047
+gladstone_pme-eco,bench_sweep_cycles,518
+gladstone_pme-eco,cell_area_um2,448893
+gladstone_pme-eco,core_area_um2,3.57683e+06
+gladstone_pme-eco,die_area_um2,3.61959e+06
+gladstone_pme-eco,die_aspect,1.62915
+gladstone_pme-eco,excepted_endpoints,5372
+gladstone_pme-eco,exceptions,8
+gladstone_pme-eco,hold_slack_ns,-0.016239
+gladstone_pme-eco,max_delays_ns,53.333
+gladstone_pme-eco,period_ns,13.333
+gladstone_pme-eco,power_mw,182.233
+gladstone_pme-eco,setup_slack_ns,-2.94884
+gladstone_pme-eco,synth_cells,30835
+gladstone_pme-eco,timed_endpoints,29822
+gladstone_pme-eco,wire_length_um,2.67358e+06
