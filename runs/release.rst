@@ -149,7 +149,40 @@ state between the two calls, and its rounds then ended at 40,235, 38,252, 38,093
 30,547, 29,666 and 29,291 violations, against the base's 5,493. A rerun in a session of its own, or a
 route of the changed nets alone against the others held as special wires, is the fix to try next.
 
-The ECO's whole sign-off run was still going when this part was written.
+ECO sign-off in the release run (``signoff run signoff/gladstone_pme_eco.toml -j 10 --record``, 09:00 to
+09:13): SIGNOFF FAIL (not signed off). 23 checks pass: lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, frozen (6 of 6: ports, logic, clock tree, pins and outline kept
+outside ``disp_*``), placement, macros, grid, power (182.2 mW), ir (0.438%, an estimate), corners,
+parasitics, sdc, constrained, exceptions and goals. Sign-off counts 74 cells added, 68 resized and 117
+moved, against 43,524 in the base (0.60%). Failed, since 6707e22 had no pending rows for the ECO:
+
+============  ==========================================================================================
+check         what fails
+============  ==========================================================================================
+routing       12,447 violations in sign-off's count (5,329 on the base)
+antenna       259 nets (203 on the base)
+drc           13 of 16 rules, m1.2 3,358
+lvs           109 shorts; 18,395 places where a wire touches an SRAM's inner met1
+slack         setup -2.949 ns at ss_100C_1v60 on 51 endpoints (the base's path); hold -0.016 ns at
+              ff_n40C_1v95 on 9 endpoints (``acq_data[61]``)
+clocks        clk port skew 0.503 ns at ss_100C_1v60 in func; clock-pin slew 170.71 ps on 14 pins
+electrical    3,586 slew pins at ss_100C_1v60; ``dout0`` up to 126.3 fF
+rebuilt       open: no views committed at 6707e22
+============  ==========================================================================================
+
+The ECO's project checks (``make REVISION=eco checks``): scan shift passes on the ECO's routed netlist, the
+four-state run and the mutant proofs pass, and the routed-stage check has no failure (pins in the order of
+``pins_eco.txt``, utilization 45.4%, hclk insertion 2.234 ns at most) with the base's two open items:
+361 drivers without full parasitics and clk insertion 3.530 ns at most (mean 2.954 ns). make signoff ended
+at 09:16 with ``signoff: 1 of 5 parts failed``, the ECO's sign-off run.
+
+After the run, the ECO's misses got their pending rows (92ddce0) and the ECO's views were committed
+(404fda2). A whole ``signoff run signoff/gladstone_pme_eco.toml -j 14`` on the release run's databases,
+from a scratch clone of 92ddce0 beside the project (its build folder linked copies of the release run's,
+with the rebuilt ECO views), gives SIGNOFF OPEN (not signed off): 25 checks pass, the 23 above with
+rebuilt (4 of 4) and record (22 of 22 figures within 2% of ``runs/signoff.csv``), and routing, antenna,
+drc, lvs, slack, clocks and electrical are open on their pending rows, with the same figures (all 107 but the
+simulation's run time).
 
 Route repair with more reruns
 -----------------------------
