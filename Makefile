@@ -5,9 +5,10 @@ THREADS   ?= 8
 # violations after round 8, so a build stops there unless told otherwise.
 ROUTE_ITERATIONS ?= 8
 # The database that the finish stage starts from. The route-repair stage (5_2_repair) has not completed on any
-# routed database: its detailed route stops on DRT-1010, non-orthogonal wires in nets that the stage did not
-# change, and every rerun names other nets (runs/route3.rst). Until it completes, the finish stage starts from
-# the detailed route; FINISH_FROM=5_2_repair puts the stage back in the build.
+# routed database: a detailed route of the whole database stopped on DRT-1010 in region after region
+# (runs/route3.rst), and the held route of the changed nets alone, which it uses since, has not been run to its
+# end (runs/held_route.rst). Until it completes, the finish stage starts from the detailed route;
+# FINISH_FROM=5_2_repair puts the stage back in the build.
 FINISH_FROM ?= 5_route
 BUILD     := build/flow
 
@@ -141,12 +142,26 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/5_route
 	cat $(BUILD)/reports/5_route_summary.txt
 
 # repair on the routed database: sizing and buffering on extracted parasitics, the changed nets routed again
-$(BUILD)/stamps/5_2_repair: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/route_repair.tcl $(BUILD)/5_route.odb $(SDC_ALL) \
-	  rounds=$(ROUTE_ITERATIONS)
+$(BUILD)/stamps/5_2_repair_grt: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/route_repair.tcl $(BUILD)/5_route.odb $(SDC_ALL)
+
+$(BUILD)/5_2_repair_grt.odb $(BUILD)/5_2_repair_grt.def $(BUILD)/5_2_repair_nets.txt &: $(BUILD)/stamps/5_2_repair_grt
+	$(call run,5_2_repair_grt,$(OPENROAD) flow/route_repair.tcl)
+	cat $(BUILD)/reports/5_2_before_summary.txt
+
+# the changed nets' detailed route against every other net's wires, held as they are (flow/held_route.py)
+REPAIR_ROUTE_ITERATIONS ?= 20
+$(BUILD)/stamps/5_2_repair: $(BUILD)/5_2_repair_grt.odb FORCE
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/held_route.py flow/held_finish.tcl $(BUILD)/5_2_repair_grt.odb \
+	  $(BUILD)/5_2_repair_grt.def $(BUILD)/5_2_repair_nets.txt $(SDC_ALL) rounds=$(REPAIR_ROUTE_ITERATIONS)
 
 $(BUILD)/5_2_repair.odb: $(BUILD)/stamps/5_2_repair
-	$(call run,5_2_repair,$(OPENROAD) flow/route_repair.tcl)
+	$(call run,5_2_repair_held,HELD_DEF=$(BUILD)/5_2_repair_grt.def HELD_DB=$(BUILD)/5_2_repair_grt.odb \
+	  HELD_NETS=$(BUILD)/5_2_repair_nets.txt HELD_OUT=$(BUILD)/5_2_repair_held.odb \
+	  HELD_REPORT=$(BUILD)/reports/5_2_drc.rpt HELD_ITERATIONS=$(REPAIR_ROUTE_ITERATIONS) \
+	  openroad -python -no_splash -exit flow/held_route.py)
+	grep -a "^held route:" $(BUILD)/logs/5_2_repair_held.log | grep -v "has no wire"
+	$(call run,5_2_repair,STAGE=5_2_repair $(OPENROAD) flow/held_finish.tcl)
 	cat $(BUILD)/reports/5_2_before_summary.txt $(BUILD)/reports/5_2_repair_summary.txt
 
 # finish: fill, final database, netlist and GDS

@@ -19,14 +19,30 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds: FORCE
 	@$(MAKE) --no-print-directory REVISION=base $@
 else
 
-# pins, repair and reroute on the base's routed database
-$(ECO_BUILD)/stamps/5_route: $(BUILD)/6_final.odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/eco.tcl $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_PIN_FILE) \
-	  $(SDC_ALL) constraints/interfaces_eco.sdc rounds=$(ROUTE_ITERATIONS)
+# pins, repair and global route on the base's routed database
+$(ECO_BUILD)/stamps/5_1_eco: $(BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/eco.tcl flow/eco_ports.tcl $(BUILD)/6_final.odb \
+	  $(BUILD)/6_final.spef $(ECO_PIN_FILE) $(SDC_ALL) constraints/interfaces_eco.sdc
+
+$(ECO_BUILD)/5_1_eco.odb $(ECO_BUILD)/5_1_eco.def $(ECO_BUILD)/5_1_eco_nets.txt &: $(ECO_BUILD)/stamps/5_1_eco
+	$(call eco_run,5_1_eco,ECO_BUILD=$(ECO_BUILD) REVISION=eco PIN_FILE=$(ECO_PIN_FILE) $(OPENROAD) flow/eco.tcl)
+	grep -a "^eco:" $(ECO_BUILD)/logs/5_1_eco.log
+
+# detailed route of the rerouted nets against the base's wires, held as they are, then the routed reports
+ECO_ROUTE_ITERATIONS ?= 20
+$(ECO_BUILD)/stamps/5_route: $(ECO_BUILD)/5_1_eco.odb FORCE
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/held_route.py flow/held_finish.tcl flow/eco_ports.tcl \
+	  $(ECO_BUILD)/5_1_eco.odb $(ECO_BUILD)/5_1_eco.def $(ECO_BUILD)/5_1_eco_nets.txt $(SDC_ALL) \
+	  constraints/interfaces_eco.sdc rounds=$(ECO_ROUTE_ITERATIONS)
 
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/stamps/5_route
-	$(call eco_run,5_route,ECO_BUILD=$(ECO_BUILD) REVISION=eco PIN_FILE=$(ECO_PIN_FILE) $(OPENROAD) flow/eco.tcl)
-	grep -a "^eco:" $(ECO_BUILD)/logs/5_route.log
+	$(call eco_run,5_route_held,HELD_DEF=$(ECO_BUILD)/5_1_eco.def HELD_DB=$(ECO_BUILD)/5_1_eco.odb \
+	  HELD_NETS=$(ECO_BUILD)/5_1_eco_nets.txt HELD_OUT=$(ECO_BUILD)/5_route_held.odb \
+	  HELD_REPORT=$(ECO_BUILD)/reports/5_route_drc.rpt HELD_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  openroad -python -no_splash -exit flow/held_route.py)
+	grep -a "^held route:" $(ECO_BUILD)/logs/5_route_held.log
+	$(call eco_run,5_route,BUILD=$(ECO_BUILD) REVISION=eco STAGE=5_route $(OPENROAD) flow/held_finish.tcl)
+	grep -a "^eco:" $(ECO_BUILD)/logs/5_1_eco.log $(ECO_BUILD)/logs/5_route.log
 	cat $(ECO_BUILD)/reports/5_route_summary.txt
 
 # finish: the base's own fill, netlist, DEF and extraction

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] eco_ports.tcl]
 
 # base database
 # BUILD is the base's folder. Once the base is read, checkpoints and reports go to the ECO's own.
@@ -10,22 +11,6 @@ file mkdir $build/reports
 routing_setup
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc report_port_slacks {stage} {
-  set file $::build/reports/eco_ports_$stage.txt
-  close [open $file w]
-  foreach {label ports direction} {
-    acq_inputs {acq_valid acq_last acq_data[*]} -from
-    acq_ready acq_ready -to
-    disp_ready disp_ready -from
-    disp_outputs {disp_valid disp_last disp_data[*]} -to
-  } {
-    set path [find_timing_paths $direction [get_ports $ports] -path_delay max -corner slow -group_path_count 1]
-    puts [format "eco: %-8s %-13s slack %7.3f ns  %s to %s" $stage $label [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    report_checks $direction [get_ports $ports] -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $file
-  }
-}
 
 proc instance_state {block} {
   set state {}
@@ -245,20 +230,12 @@ global_route -end_incremental {*}$incremental
 estimate_parasitics -global_routing
 report_port_slacks global
 
-# detailed route
-# ROUTE_ITERATIONS bounds the router's rounds as in the base's detail stage. The router leaves the base's
-# wires alone for its first three rounds (0 to 2) and then rips up around every violation, so a base that
-# still has violations is routed with ROUTE_ITERATIONS=2.
-set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-detailed_route_again $build/reports/5_route_drc.rpt $iterations
-check_antennas -report_file $build/reports/5_route_antennas.txt
-write_checkpoint 5_route
-
-# timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $build/5_route.spef
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
-report_port_slacks routed
-stage_report 5_route
+# The nets to route and the database go to the held route (flow/held_route.py) as a checkpoint and as DEF:
+# the router then routes these nets alone, against every other net's wires held as they are.
+set file [open $build/5_1_eco_nets.txt w]
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $reroute]] {
+  puts $file [$net getName]
+}
+close $file
+write_checkpoint 5_1_eco
+write_def $build/5_1_eco.def

@@ -88,14 +88,11 @@ puts "route repair: $added cells added, $changed resized or moved, [dict size $d
 global_connect
 global_route -end_incremental {*}$incremental -congestion_report_file $build/reports/5_2_congestion.rpt
 
-# detailed route of the changed nets
-# ROUTE_ITERATIONS bounds the router's rounds here too (64 by default). On route-3 every rerun of
-# detailed_route_again met other nets (79 down to 4), and the eighth still stopped.
-set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-detailed_route_again $build/reports/5_2_drc.rpt $iterations
-check_antennas -report_file $build/reports/5_2_antennas.txt
-write_checkpoint 5_2_repair
-
-# timing on extracted parasitics
-annotate_routed 5_2_repair
-stage_report 5_2_repair
+# The nets to route and the database go to the held route (flow/held_route.py) as a checkpoint and as DEF: the
+# router then routes them alone, against every other net's wires held as they are. On route-3, a detailed
+# route of the whole database stopped on wires that it loaded from it (DRT-1010), in region after region.
+set file [open $build/5_2_repair_nets.txt w]
+foreach name [lsort [dict keys $dirty]] { puts $file $name }
+close $file
+write_checkpoint 5_2_repair_grt
+write_def $build/5_2_repair_grt.def

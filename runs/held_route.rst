@@ -1,0 +1,53 @@
+Held route: the changed nets alone, against the others' wires
+============================================================
+
+The ECO and the route-repair stage both change a few hundred cells of a routed database and must route
+their nets again. Until now both ran the detailed router on the whole database. In the release run's ECO
+the router stopped on a pin without an access point (DRT-1231), and the rerun in the same session began
+with the first run's violations counted and ended at 29,291 against the base's 5,493; the route-repair stage
+stopped on wires that the router loads from the database and cannot take (DRT-1010), region after region
+(``release.rst``). In both, the router is free from its third round on to rip up any net near a violation,
+and a base that still has violations then loses wires far from the change.
+
+``flow/held_route.py`` routes the changed nets alone. It reads the stage's database as DEF in a scratch
+OpenROAD session (the method of ``signoff help closing``, section ECOs), turns every other routed net into a
+special net whose wire shapes (segments, vias and patches) are special wires, which the router keeps as they
+are, gives the changed nets the global routes of the stage's own checkpoint, routes them, and copies their
+new wires path by path into the checkpoint, which keeps everything else. It fails when a command fails, when
+a listed net has no wire after the route, and when a copied wire's shapes differ from the routed wire's; the
+last was seen to fail once on a trial database (a small design routed by the installed flow) with the copy of
+the patches left out, and the command check on a guide outside the routing layers. ``flow/held_finish.tcl``
+then checks antennas, writes the stage's checkpoint and its extraction, and reports. The ECO (``make eco``)
+and the route-repair stage (``FINISH_FROM=5_2_repair``) both use it since this change.
+
+Three versions ran on the rebuilt route-3 database (``make final THREADS=14`` from a clean checkout at
+fb57790, the same 6,059 units of overflow and 5,493 router violations as route-3), each at 7 threads beside
+the other stage, with up to 20 router rounds. Router violations after each round:
+
+==========  =========================================  ==============================================
+version     ECO (279 nets listed)                      route repair (1,462 nets listed)
+==========  =========================================  ==============================================
+held-0      33,928, 25,869, 24,959; stopped            36,856; stopped
+held-1      20,973, 17,883, 17,179, 13,120, 11,502,    33,405, 22,540, 19,450, 14,632, 12,663;
+            10,771, 10,300, 9,979, 9,545; stopped      stopped
+held-2      27,906, 22,356, 20,690, 15,268, 13,242;    49,745, 31,759, 28,329; stopped for time
+            running at this commit
+==========  =========================================  ==============================================
+
+Held-0 gave the changed nets a global route of the scratch session's own. Its capacity table was the whole
+design's (715,154 resources, 2.15% used): the global router counts no special wire of a signal net, so it
+saw the held wires as free room and laid 111 mm of the ECO's 279 nets, most on met1, through full channels;
+its first round had 23,024 shorts on met1. Held-1 copies the checkpoint's global routes instead, which the
+stage made beside every other net's global route and so carry the design's congestion. Its violations
+were shorts on met1 and met2 (3,102 and 3,800 after round 8) that fell by 4% a round. A cell that the
+stage adds, resizes or moves stands where other nets' wires may run over its pins on li1 and met1; held,
+those wires short it for good. Held-2 releases them as well: a held net with a shape on li1 to via within
+0.14 um of a changed cell is routed with the listed nets, and its old wire comes off in the checkpoint. In the
+ECO that adds 571 nets (850 in all); in the route repair, 1,965 (3,427 in all).
+
+Held-2's route repair came from the stage's repair of the rebuilt route-3 database: ``repair_design``
+inserted 285 buffers and resized 301 cells on 533 nets (514 slew, 11 fanout and 33 capacitance misses), setup
+repair took the slow corner from -2.838 ns (the flow's extraction, 24 endpoints) to +0.018 ns on its own
+estimate, and hold repair the fast corner from -0.095 ns to +0.021 ns with 14 buffers: 303 cells added, 373
+resized or moved, 1,462 nets to route again. Its held route was stopped after three rounds, since it could not
+end and be signed off within the session; how the router's count falls in later rounds is not known.
