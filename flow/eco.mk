@@ -19,17 +19,22 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds: FORCE
 	@$(MAKE) --no-print-directory REVISION=base $@
 else
 
-# pins, repair and global route on the base's routed database
+# pins, repair and reroute on the base's routed database
+# ECO_ROUTE=full (the default) routes the whole database in the ECO's own session, as in the release run.
+# ECO_ROUTE=held stops the ECO's session after the global route (5_1_eco) and routes the changed nets alone
+# against every other net's wires held as they are (flow/held_route.py, runs/held_route.rst).
+ECO_ROUTE ?= full
+ECO_ROUTE_ITERATIONS ?= 20
+ifeq ($(ECO_ROUTE),held)
 $(ECO_BUILD)/stamps/5_1_eco: $(BUILD)/6_final.odb FORCE
 	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/eco.tcl flow/eco_ports.tcl $(BUILD)/6_final.odb \
 	  $(BUILD)/6_final.spef $(ECO_PIN_FILE) $(SDC_ALL) constraints/interfaces_eco.sdc
 
 $(ECO_BUILD)/5_1_eco.odb $(ECO_BUILD)/5_1_eco.def $(ECO_BUILD)/5_1_eco_nets.txt &: $(ECO_BUILD)/stamps/5_1_eco
-	$(call eco_run,5_1_eco,ECO_BUILD=$(ECO_BUILD) REVISION=eco PIN_FILE=$(ECO_PIN_FILE) $(OPENROAD) flow/eco.tcl)
+	$(call eco_run,5_1_eco,ECO_BUILD=$(ECO_BUILD) REVISION=eco ECO_ROUTE=held PIN_FILE=$(ECO_PIN_FILE) \
+	  $(OPENROAD) flow/eco.tcl)
 	grep -a "^eco:" $(ECO_BUILD)/logs/5_1_eco.log
 
-# detailed route of the rerouted nets against the base's wires, held as they are, then the routed reports
-ECO_ROUTE_ITERATIONS ?= 20
 $(ECO_BUILD)/stamps/5_route: $(ECO_BUILD)/5_1_eco.odb FORCE
 	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/held_route.py flow/held_finish.tcl flow/eco_ports.tcl \
 	  $(ECO_BUILD)/5_1_eco.odb $(ECO_BUILD)/5_1_eco.def $(ECO_BUILD)/5_1_eco_nets.txt $(SDC_ALL) \
@@ -44,6 +49,17 @@ $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/stamps/5_route
 	$(call eco_run,5_route,BUILD=$(ECO_BUILD) REVISION=eco STAGE=5_route $(OPENROAD) flow/held_finish.tcl)
 	grep -a "^eco:" $(ECO_BUILD)/logs/5_1_eco.log $(ECO_BUILD)/logs/5_route.log
 	cat $(ECO_BUILD)/reports/5_route_summary.txt
+else
+$(ECO_BUILD)/stamps/5_route: $(BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/eco.tcl flow/eco_ports.tcl $(BUILD)/6_final.odb \
+	  $(BUILD)/6_final.spef $(ECO_PIN_FILE) $(SDC_ALL) constraints/interfaces_eco.sdc rounds=$(ROUTE_ITERATIONS)
+
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/stamps/5_route
+	$(call eco_run,5_route,ECO_BUILD=$(ECO_BUILD) REVISION=eco ECO_ROUTE=full PIN_FILE=$(ECO_PIN_FILE) \
+	  $(OPENROAD) flow/eco.tcl)
+	grep -a "^eco:" $(ECO_BUILD)/logs/5_route.log
+	cat $(ECO_BUILD)/reports/5_route_summary.txt
+endif
 
 # finish: the base's own fill, netlist, DEF and extraction
 $(ECO_BUILD)/stamps/6_final: $(ECO_BUILD)/5_route.odb FORCE

@@ -399,3 +399,8 @@ run was made on it. Record: ``route3.rst``.
 The release run is ``make signoff`` from a clean clone of 6707e22, at 14 threads in every stage and ``-j 10``
 in the sign-off runs, with ``SIGNOFF_FLAGS=--record``. Its base revision equals route-3 in every figure from
 the tree to sign-off, so route-3's database is rebuilt from committed files. Record: ``release.rst``.
+
+Held-0 to held-2 are trials of the held route (``flow/held_route.py``) for the ECO and the route-repair stage,
+on route-3's database rebuilt by ``make final THREADS=14`` from a clean checkout of fb57790 (the same
+overflow and router count as route-3), each stage at 7 threads. They differ in where the changed nets' global
+routes come from and in which held nets are released. Record: ``held_route.rst``.

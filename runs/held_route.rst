@@ -17,8 +17,8 @@ new wires path by path into the checkpoint, which keeps everything else. It fail
 a listed net has no wire after the route, and when a copied wire's shapes differ from the routed wire's; the
 last was seen to fail once on a trial database (a small design routed by the installed flow) with the copy of
 the patches left out, and the command check on a guide outside the routing layers. ``flow/held_finish.tcl``
-then checks antennas, writes the stage's checkpoint and its extraction, and reports. The ECO (``make eco``)
-and the route-repair stage (``FINISH_FROM=5_2_repair``) both use it since this change.
+then checks antennas, writes the stage's checkpoint and its extraction, and reports. The route-repair stage
+(``FINISH_FROM=5_2_repair``) uses it, and the ECO with ``ECO_ROUTE=held`` (below).
 
 Three versions ran on the rebuilt route-3 database (``make final THREADS=14`` from a clean checkout at
 fb57790, the same 6,059 units of overflow and 5,493 router violations as route-3), each at 7 threads beside
@@ -30,8 +30,9 @@ version     ECO (279 nets listed)                      route repair (1,462 nets 
 held-0      33,928, 25,869, 24,959; stopped            36,856; stopped
 held-1      20,973, 17,883, 17,179, 13,120, 11,502,    33,405, 22,540, 19,450, 14,632, 12,663;
             10,771, 10,300, 9,979, 9,545; stopped      stopped
-held-2      27,906, 22,356, 20,690, 15,268, 13,242;    49,745, 31,759, 28,329; stopped for time
-            running at this commit
+held-2      27,906, 22,356, 20,690, 15,268, 13,242,    49,745, 31,759, 28,329; stopped for time
+            12,502, 12,054, 11,760, 11,507, 11,122,
+            10,251 (rounds 0 to 10)
 ==========  =========================================  ==============================================
 
 Held-0 gave the changed nets a global route of the scratch session's own. Its capacity table was the whole
@@ -51,3 +52,21 @@ repair took the slow corner from -2.838 ns (the flow's extraction, 24 endpoints)
 estimate, and hold repair the fast corner from -0.095 ns to +0.021 ns with 14 buffers: 303 cells added, 373
 resized or moved, 1,462 nets to route again. Its held route was stopped after three rounds, since it could not
 end and be signed off within the session; how the router's count falls in later rounds is not known.
+
+What the counts mean
+--------------------
+
+A held route of one net (``disp_data[0]``, its wire taken off) on the rebuilt base database ended its first
+round with no violation, in one second: the router counts, and works on, only the regions of the nets it
+routes, and no violation between two held wires. Held-2's counts are therefore the ECO's own nets' (850 after
+the release), on top of what the held base wires keep (5,329 in sign-off's count of the base, less any on the
+571 released nets).
+
+The release run's whole-database route of the ECO added 7,118 violations over the base in sign-off's count
+(12,447 against 5,329). Held-2's own count after round 10, 10,251, is already above that, and fell by 3 to 8%
+a round. Unless its last rounds fall much faster, the held route ends worse than the whole-database route
+here, where the ECO's display nets run through the congested north strip: held wires cannot give way, so the
+new wires find no room. This is reasoning on router counts; no sign-off run was made on a held route. So
+``make eco`` keeps the whole-database route (``ECO_ROUTE=full``, as in the release run), and the held route
+stays an option (``ECO_ROUTE=held``). The route-repair stage, which the build leaves out
+(``FINISH_FROM=5_route``), uses the held route, since its whole-database route never ran to its end.
