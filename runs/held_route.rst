@@ -20,7 +20,9 @@ the patches left out, and the command check on a guide outside the routing layer
 then checks antennas, writes the stage's checkpoint and its extraction, and reports. The route-repair stage
 (``FINISH_FROM=5_2_repair``) uses it, and the ECO with ``ECO_ROUTE=held`` (below).
 
-Three versions ran on the rebuilt route-3 database (``make final THREADS=14`` from a clean checkout at
+Held-2 is ``flow/held_route.py`` as committed in 0bcd851 (the ECO's first part and the route repair's
+repair as there too); held-0 and held-1 were earlier drafts of it that lacked what the paragraphs below
+add. Three versions ran on the rebuilt route-3 database (``make final THREADS=14`` from a clean checkout at
 fb57790, the same 6,059 units of overflow and 5,493 router violations as route-3), each at 7 threads beside
 the other stage, with up to 20 router rounds. Router violations after each round:
 
@@ -32,7 +34,9 @@ held-1      20,973, 17,883, 17,179, 13,120, 11,502,    33,405, 22,540, 19,450, 1
             10,771, 10,300, 9,979, 9,545; stopped      stopped
 held-2      27,906, 22,356, 20,690, 15,268, 13,242,    49,745, 31,759, 28,329; stopped for time
             12,502, 12,054, 11,760, 11,507, 11,122,
-            10,251 (rounds 0 to 10)
+            10,251, 9,807, 9,644, 9,507, 9,375,
+            8,988, 8,648, 16,741, 10,362, 9,591, 9,082
+            (rounds 0 to 20)
 ==========  =========================================  ==============================================
 
 Held-0 gave the changed nets a global route of the scratch session's own. Its capacity table was the whole
@@ -62,11 +66,27 @@ routes, and no violation between two held wires. Held-2's counts are therefore t
 the release), on top of what the held base wires keep (5,329 in sign-off's count of the base, less any on the
 571 released nets).
 
+Held-2's ECO ran all 21 rounds (0 to 20, 1 h 51 min, 12:58 to 14:49 UTC on 2026-12-21); round 17 rerouted widely (246 mm of
+wire on the 850 nets against 135 mm before) and rose to 16,741 before falling again. All 9,082 violations
+left lie in the north strip (above y = 1,200 um) between x = 400 and 1,600 um, where the display nets run
+from the readout to their pins at the west end: 7,214 shorts, 1,864 spacing faults and 4 cut shorts. The
+make went on to the ECO's finish, GDS and count (259 changed cells, 0.60%, within 5%). Routed port slack at
+ss_100C_1v60 against the ECO's budgets, with the flow's extraction, beside the release run's
+whole-database route of the same ECO:
+
+==============  ================  ====================  ======================
+ports           base database     release run's route   held-2
+==============  ================  ====================  ======================
+acq inputs      +1.802 ns         +1.754 ns             +1.690 ns
+``acq_ready``   +4.425 ns         +4.387 ns             +4.369 ns
+``disp_ready``  +0.907 ns         +0.250 ns             -0.004 ns
+display outs    +3.571 ns         +3.130 ns             +2.835 ns
+==============  ================  ====================  ======================
+
 The release run's whole-database route of the ECO added 7,118 violations over the base in sign-off's count
-(12,447 against 5,329). Held-2's own count after round 10, 10,251, is already above that, and fell by 3 to 8%
-a round. Unless its last rounds fall much faster, the held route ends worse than the whole-database route
-here, where the ECO's display nets run through the congested north strip: held wires cannot give way, so the
-new wires find no room. This is reasoning on router counts; no sign-off run was made on a held route. So
-``make eco`` keeps the whole-database route (``ECO_ROUTE=full``, as in the release run), and the held route
-stays an option (``ECO_ROUTE=held``). The route-repair stage, which the build leaves out
-(``FINISH_FROM=5_route``), uses the held route, since its whole-database route never ran to its end.
+(12,447 against 5,329). Held-2's own nets end with 9,082 in the router's count, and its detours cost
+``disp_ready`` its budget by 4 ps. The held route ends worse than the whole-database route here, where the
+ECO's display nets run through the congested north strip: held wires cannot give way, so the new wires find
+no room and go round. So ``make eco`` keeps the whole-database route (``ECO_ROUTE=full``, as in the release
+run), and the held route stays an option (``ECO_ROUTE=held``). The route-repair stage, which the build leaves
+out (``FINISH_FROM=5_route``), uses the held route, since its whole-database route never ran to its end.
