@@ -232,8 +232,8 @@ report_port_slacks global
 
 # ECO_ROUTE=held: the nets to route and the database go to the held route (flow/held_route.py) as a
 # checkpoint and as DEF, and the router then routes these nets alone, against every other net's wires held as
-# they are. On the rebuilt route-3 its own nets kept more violations than the whole database's route added
-# over the base (runs/held_route.rst), so the ECO routes the whole database unless told otherwise.
+# they are. On the rebuilt route-3 it left fewer violations than the whole database's route but missed the
+# disp_ready budget by 4 ps (runs/held_route.rst), so the ECO routes the whole database unless told otherwise.
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"} {
   set file [open $build/5_1_eco_nets.txt w]
   foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $reroute]] {

@@ -404,3 +404,5 @@ Held-0 to held-2 are trials of the held route (``flow/held_route.py``) for the E
 on route-3's database rebuilt by ``make final THREADS=14`` from a clean checkout of fb57790 (the same
 overflow and router count as route-3), each stage at 7 threads. They differ in where the changed nets' global
 routes come from and in which held nets are released. Record: ``held_route.rst``.
+Held-2's ECO database gives 11,331 violations in sign-off's routing check (``--only routing``), against
+12,447 for the release run's ECO, with ``disp_ready`` at -0.004 ns against its budget.

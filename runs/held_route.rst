@@ -83,10 +83,15 @@ acq inputs      +1.802 ns         +1.754 ns             +1.690 ns
 display outs    +3.571 ns         +3.130 ns             +2.835 ns
 ==============  ================  ====================  ======================
 
-The release run's whole-database route of the ECO added 7,118 violations over the base in sign-off's count
-(12,447 against 5,329). Held-2's own nets end with 9,082 in the router's count, and its detours cost
-``disp_ready`` its budget by 4 ps. The held route ends worse than the whole-database route here, where the
-ECO's display nets run through the congested north strip: held wires cannot give way, so the new wires find
-no room and go round. So ``make eco`` keeps the whole-database route (``ECO_ROUTE=full``, as in the release
-run), and the held route stays an option (``ECO_ROUTE=held``). The route-repair stage, which the build leaves
-out (``FINISH_FROM=5_route``), uses the held route, since its whole-database route never ran to its end.
+``signoff run signoff/gladstone_pme_eco.toml --only routing -j 8`` on held-2's ECO database (15:00 to 15:06
+UTC; a run of its own, on the GDS of this make): 11,331 violations in sign-off's count (4 of 17 items pass),
+against 12,447 for the release run's whole-database route of the same ECO and 5,329 for the base. The held
+route thus adds 6,002 over the base where the whole-database route added 7,118: 1,116 fewer. On router
+counts alone it had looked worse (9,082 on the ECO's nets against 7,118), which is why the count from
+sign-off is the one quoted. But its detours cost ``disp_ready`` its 6.0 ns budget by 4 ps, where the
+whole-database route keeps +0.250 ns. Neither route closes: the display nets run through the congested
+north strip, and held wires cannot give way, so the new wires go round. So ``make eco`` keeps the
+whole-database route (``ECO_ROUTE=full``, as in the release run), which meets every ECO budget, and the
+held route, with fewer violations and one budget missed by 4 ps, stays an option (``ECO_ROUTE=held``). No
+other sign-off check was run on held-2. The route-repair stage, which the build leaves out
+(``FINISH_FROM=5_route``), uses the held route, since its whole-database route never ran to its end.
