@@ -382,6 +382,56 @@ The records below each row explain the runs that changed the flow.
      - 6,452 (sign-off)
      - 460,405
      - 45.3%
+   * - grt-22
+     - scratch (5d7210d, route-3's tree, 50 rip-up rounds)
+     - global route
+     - -1.819 (flow SDC)
+     - -94.5 (flow SDC)
+     - -0.670 (fast)
+     - 8,488
+     - not run
+     - 446,869
+     - 44.0%
+   * - grt-23
+     - scratch (5d7210d, route-4's tree, 50 rip-up rounds)
+     - global route
+     - -2.001 (flow SDC)
+     - -115.6 (flow SDC)
+     - -0.617 (fast)
+     - 7,805
+     - not run
+     - 447,588
+     - 44.1%
+   * - grt-24
+     - scratch (5d7210d with routability-driven global placement)
+     - global route
+     - -2.305 (flow SDC)
+     - -40.3 (flow SDC)
+     - 0.037 (fast)
+     - 8,927
+     - not run
+     - 450,548
+     - 44.3%
+   * - grt-25
+     - scratch (grt-24 with the read bands held back)
+     - global route
+     - -1.952 (flow SDC)
+     - -11.2 (flow SDC)
+     - 0.011 (fast)
+     - 8,299
+     - not run
+     - 450,024
+     - 44.3%
+   * - grt-26
+     - scratch (grt-21 with the north strip over the middle column at 75% during global placement)
+     - global route
+     - -0.709 (flow SDC)
+     - -5.5 (flow SDC)
+     - 0.056 (fast)
+     - 13,521
+     - not run
+     - 449,385
+     - 44.2%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -488,3 +538,9 @@ Route-4r is route-4 through the route-repair
 stage (sizing and hold buffers, its changed nets routed alone) and the finish stage; its figures are from
 the same sign-off checks, and DRC is sign-off's routing count. Records: ``grt_trials.rst``,
 ``held_route.rst``.
+
+Grt-22 to grt-26 ran in scratch copies of the flow of 5d7210d: grt-22 and grt-23 are the global route alone
+with 50 rip-up rounds instead of 5, on the trees of route-3 and route-4 at 7 threads; grt-24 to grt-26
+change global placement (routability-driven in grt-24 and grt-25, a partial blockage over the north strip
+in grt-26) and ran from the floorplan at 5 to 8 threads. Setup and hold are after global route, with the
+flow's SDC and estimated parasitics. All five were worse than grt-16. Record: ``grt_trials.rst``.

@@ -143,3 +143,118 @@ the mean, with hold broken at every corner and the port-register skew at 0.893 n
 change stays out of the flow until a floorplan leaves the router room for it. With the route-repair stage
 on top (route-4r in ``held_route.rst``) hold passes at every corner and setup misses by 0.130 ns on one
 SRAM path (an estimate), at 6,452 violations; the port-register skew stays at 0.892 ns.
+
+Where route-3's overflow lies
+-----------------------------
+
+The congestion report of route-3's global route (``5_1_congestion.rpt``) lists 5,131 gcells with 5,959
+units of overflow. Of these, 4,606 units lie on gcells with no capacity at all, over the macros, where each
+wire counts one unit for each gcell that it crosses::
+
+    capacity:0 usage:1 overflow:1
+    bbox = (1014.3000, 1145.4000) - (1021.2000, 1152.3000)
+
+They come from 281 nets. The channels themselves overflow by 1,353 units, 443 of them in the north strip
+over the middle column. 209 nets have pins on both sides of the middle column (west of x = 869 um and
+east of x = 1,546 um), and 78 of them make 3,495 of the units over the macros. Most of those 78 run between
+the two inner lane channels at the height of the top macro row (y = 950 to 1,250 um), straight over bank 6.
+
+Those nets belong to the lanes east of the middle column. Each of the 20 lanes of slices 0 to 3 and 6 has 38
+to 86 cells west of the middle column (1,129 cells in all), and no lane of slices 4, 5 and 7 has a cell east
+of it. In lane 0 of slice 0 they are the region test: the interval compares, ``region_read``,
+``region_calc`` and ``region_hits``, placed in the west lane channel beside the mask unit and the register
+bank, which source the intervals and the span. The lane's own datapath stays in the east channel, so each of
+these lanes carries three to four nets across the field::
+
+    g_slice[0].u_slice/g_lane[0].u_lane/region_calc[0]_reg   sky130_fd_sc_hd__sdfxtp_1  (828, 1199) um
+    g_slice[0].u_slice/g_lane[0].u_lane/_791_                sky130_fd_sc_hd__and2_0    (831, 1172) um
+
+Moving the region test to its lane would not remove the crossing, since its inputs (the slice's interval and
+span registers, about 50 bits) would then cross instead of its three or four outputs.
+
+More rip-up rounds (grt-22, grt-23)
+-----------------------------------
+
+The global route stops after five rip-up rounds (``-congestion_iterations 5``). Grt-22 and grt-23 gave it
+the router's default 50, on the trees of route-3 and route-4, at 7 threads, from a scratch copy of the
+flow of 5d7210d. The extra rounds moved more wiring over the macros and made every figure worse:
+
+=======================================  ==========  ==========  ==========
+                                         route-3     grt-22      grt-23
+=======================================  ==========  ==========  ==========
+tree                                     route-3     route-3     route-4
+rip-up rounds                            5           50          50
+overflow                                 6,059       8,488       7,805
+overflow met1 / met2 / met3 / met4       3,332 /     4,358 /     3,167 /
+                                         1,544 /     3,179 /     3,407 /
+                                         997 / 186   749 / 202   861 / 370
+units over the macros                    4,606       7,674       6,889
+wirelength at global route               3.28 m      3.83 m      3.81 m
+setup WNS after global route             -0.960 ns   -1.819 ns   -2.001 ns
+hold WNS after global route (fast)       -0.023 ns   -0.670 ns   -0.617 ns
+clk mean latency at ss (estimate)        2.905 ns    3.519 ns    3.713 ns
+global route run time                    39 s        16 min      17 min
+=======================================  ==========  ==========  ==========
+
+Routability-driven placement (grt-24, grt-25)
+---------------------------------------------
+
+``global_placement -routability_driven`` inflates cells where its congestion estimate overflows. Grt-24
+added it to the timing-driven placement of 5d7210d, and grt-25 to grt-21's (read bands held back), each at
+5 threads. The estimate counted 70% of its tiles overflowed and reverted to its snapshot at every
+iteration::
+
+    [INFO GPL-0042] Number of overflowed tiles: 52832 (69.68%)
+    [INFO GPL-0087] Routability end iteration: increase inflation and revert back to snapshot.
+
+A third run with the global router's estimate (``-routability_use_grt``) raised the target density to 0.87
+and then stopped in legalization during the timing-driven repair (signal 8 in
+``dpl::Opendp::pointOffMacro``). Neither finished run helps:
+
+=======================================  ==========  ==========  ==========
+                                         route-3     grt-24      grt-25
+=======================================  ==========  ==========  ==========
+read bands held back                     no          no          yes
+setup WNS after the tree                 +0.064 ns   -1.644 ns   +0.404 ns
+overflow                                 6,059       8,927       8,299
+overflow met1 / met2 / met3 / met4       3,332 /     3,081 /     2,840 /
+                                         1,544 /     3,591 /     3,620 /
+                                         997 / 186   1,351 / 904 1,314 / 525
+units over the macros                    4,606       7,140       6,488
+wirelength at global route               3.28 m      3.47 m      3.43 m
+setup WNS after global route             -0.960 ns   -2.305 ns   -1.952 ns
+=======================================  ==========  ==========  ==========
+
+The north strip held to a lower density (grt-26)
+------------------------------------------------
+
+Route-3's router left 2,250 of its 5,493 violations in the north strip between x = 500 and 1,500 um, most
+of them met1 shorts and spacing at the pins of the register bank, the mask unit and the ingest. Grt-26
+takes grt-21's flow and adds a partial placement blockage of 75% over the north strip above the middle
+column during global placement, so that the strip's cells there fill about 45% of it instead of the
+target's 58 to 63%. The strip's cell area over the middle column fell from 52,117 um2 (63.5%) in route-3 to
+40,083 um2 (48.9%), and setup after the tree was +0.124 ns. The cells it pushed out went west along the
+strip and into the channel beside the mask RAM, and the wiring followed them over the mask RAM:
+
+=======================================  ==========  ==========
+                                         route-3     grt-26
+=======================================  ==========  ==========
+overflow                                 6,059       13,521
+overflow met1 / met2 / met3 / met4       3,332 /     4,957 /
+                                         1,544 /     5,882 /
+                                         997 / 186   1,808 / 874
+units over the macros                    4,606       10,995
+wirelength at global route               3.28 m      3.45 m
+setup WNS after global route             -0.960 ns   -0.709 ns
+=======================================  ==========  ==========
+
+Its worst gcells lie over the mask RAM (818 units of vertical overflow between x = 0 and 250 um and
+y = 1,200 and 1,350 um) and in the strip above it (519 units between x = 500 and 750 um), where route-3 had
+few.
+
+Outcome of grt-22 to grt-26
+---------------------------
+
+None of these five is taken up. Each moved the overflow elsewhere rather than removing it: the wiring that
+the middle column cannot carry ends over a macro whichever way the cells are spread, and more rip-up rounds
+only laid more of it there.
