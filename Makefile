@@ -2,7 +2,8 @@ DESIGN    := gladstone_pme
 REVISION  ?= base
 THREADS   ?= 8
 # Rounds of the detailed router. Route-2 gained less with each round after the fifth and still had 8,623
-# violations after round 8, so a build stops there unless told otherwise.
+# violations after round 8, and route-3's round 9 took 30 minutes for 13% fewer, so a build stops after
+# round 8 unless told otherwise.
 ROUTE_ITERATIONS ?= 8
 # The database that the finish stage starts from. The route-repair stage (5_2_repair) has not completed on any
 # routed database: a detailed route of the whole database stopped on DRT-1010 in region after region

@@ -432,6 +432,26 @@ The records below each row explain the runs that changed the flow.
      - not run
      - 449,385
      - 44.2%
+   * - route-3x
+     - scratch (5d7210d, route-3's global route, ``ROUTE_ITERATIONS=16``)
+     - detailed route, stopped in round 10
+     - not measured
+     - not measured
+     - not measured
+     - 6,059
+     - 4,779 after round 9
+     - 446,869 (before routing)
+     - 44.0% (before routing)
+   * - grt-27
+     - scratch (5d7210d, route-3's tree, adjustments 0.6, 0.45, 0.2 and 0.15)
+     - detailed route, stopped after round 3
+     - -1.169 (flow SDC, global route)
+     - -29.1 (flow SDC)
+     - 0.004 (fast)
+     - 36,870
+     - 35,030 after round 3
+     - 446,869 (before routing)
+     - 44.0% (before routing)
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -543,4 +563,7 @@ Grt-22 to grt-26 ran in scratch copies of the flow of 5d7210d: grt-22 and grt-23
 with 50 rip-up rounds instead of 5, on the trees of route-3 and route-4 at 7 threads; grt-24 to grt-26
 change global placement (routability-driven in grt-24 and grt-25, a partial blockage over the north strip
 in grt-26) and ran from the floorplan at 5 to 8 threads. Setup and hold are after global route, with the
-flow's SDC and estimated parasitics. All five were worse than grt-16. Record: ``grt_trials.rst``.
+flow's SDC and estimated parasitics. All five were worse than grt-16. Route-3x routed route-3's global route
+again with up to 16 rounds and was stopped in round 10, and grt-27 is route-3's tree with higher layer
+adjustments, through global route and four rounds of detailed routing; both ran at 14 threads, and their DRC
+figure is the router's count. Record: ``grt_trials.rst``.

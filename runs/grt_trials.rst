@@ -258,3 +258,51 @@ Outcome of grt-22 to grt-26
 None of these five is taken up. Each moved the overflow elsewhere rather than removing it: the wiring that
 the middle column cannot carry ends over a macro whichever way the cells are spread, and more rip-up rounds
 only laid more of it there.
+
+More rounds of detailed routing (route-3, rounds 9 and on)
+----------------------------------------------------------
+
+The build stops the detailed router after round 8 (``ROUTE_ITERATIONS=8``), when route-3's count was still
+falling by about a tenth a round. Route-3's global route was routed again at 14 threads with
+``ROUTE_ITERATIONS=16`` in a scratch copy of the flow of 5d7210d. Rounds 0 to 8 gave route-3's counts
+exactly (65,961 to 5,493), so the router repeats itself at a fixed thread count. Round 9 ended at 4,779, 13%
+fewer, but took 30 min against 11 to 12 for rounds 6 to 8, most of it on one thread while one region was
+rerouted::
+
+    Completing 50% with 5292 violations.
+        elapsed time = 00:05:08, memory = 5018.42 (MB).
+    Completing 60% with 4867 violations.
+        elapsed time = 00:17:14, memory = 4344.71 (MB).
+    [INFO DRT-0199]   Number of violations = 4779.
+    [INFO DRT-0267] cpu time = 01:38:47, elapsed time = 00:30:27
+
+The run was stopped in round 10, since the seven rounds left would have run past the session, and the
+database of a detailed route is written only at its end. At that rate, rounds 9 to 16 would take some four
+hours and, falling by a tenth a round, end near 2,500 violations: more rounds shorten the list but do not
+close routing.
+
+Half the tracks of met1 and met2 for global routing (grt-27)
+------------------------------------------------------------
+
+Route-3's router left 4,334 of its 5,493 violations on met1 and met2, while global routing had used 43% of
+met3 and 38% of met4. Grt-27 holds back more of the lower layers in global routing (adjustments of 0.6, 0.45,
+0.2 and 0.15 on met1 to met4, against 0.3, 0.2, 0.1 and 0.1), so that more wiring would go up, on route-3's
+tree at 14 threads, and went on into detailed routing. With less room on met1 and met2 the global router
+laid more of the crossing wiring over the macros instead, and the detailed router started from a worse
+position and stayed there:
+
+=======================================  ====================  ====================
+                                         route-3               grt-27
+=======================================  ====================  ====================
+overflow                                 6,059                 36,870
+overflow met1 / met2 / met3 / met4       3,332 / 1,544 /       19,395 / 8,842 /
+                                         997 / 186             6,901 / 1,732
+units over the macros                    4,606                 18,974
+wirelength at global route               3.28 m                3.42 m
+setup WNS after global route             -0.960 ns             -1.169 ns
+router count after rounds 0 to 3         65,961, 44,419,       84,276, 53,982,
+                                         40,204, 16,038        51,660, 35,030
+=======================================  ====================  ====================
+
+The run was stopped after round 3, at more than twice route-3's count. The adjustments stay at 0.3, 0.2,
+0.1 and 0.1.
