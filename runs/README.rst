@@ -452,6 +452,16 @@ The records below each row explain the runs that changed the flow.
      - 35,030 after round 3
      - 446,869 (before routing)
      - 44.0% (before routing)
+   * - grt-28
+     - scratch (9477b7d with the mask RAM and bank 0 swapped)
+     - global route
+     - -14.667 (flow SDC)
+     - -257.2 (flow SDC)
+     - -0.143 (fast)
+     - 19,594
+     - not run
+     - 453,036
+     - 44.6%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -566,4 +576,5 @@ in grt-26) and ran from the floorplan at 5 to 8 threads. Setup and hold are afte
 flow's SDC and estimated parasitics. All five were worse than grt-16. Route-3x routed route-3's global route
 again with up to 16 rounds and was stopped in round 10, and grt-27 is route-3's tree with higher layer
 adjustments, through global route and four rounds of detailed routing; both ran at 14 threads, and their DRC
-figure is the router's count. Record: ``grt_trials.rst``.
+figure is the router's count. Grt-28 swapped the mask RAM and bank 0 and ran from the floorplan at 14
+threads. Record: ``grt_trials.rst``.

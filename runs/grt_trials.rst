@@ -306,3 +306,32 @@ router count after rounds 0 to 3         65,961, 44,419,       84,276, 53,982,
 
 The run was stopped after round 3, at more than twice route-3's count. The adjustments stay at 0.3, 0.2,
 0.1 and 0.1.
+
+The mask RAM in the north-east corner (grt-28)
+----------------------------------------------
+
+Since the region test follows the mask unit, grt-28 swapped the mask RAM and bank 0: the mask RAM in the
+north-east corner in R0 (its write corner facing the east lane channel), bank 0 in the north-west corner in
+MY (its lanes in the west channel), so that 16 lanes sit on each side. It ran from the floorplan at 14
+threads in a scratch worktree of 9477b7d and was worse on every figure:
+
+=======================================  ==========  ==========
+                                         route-3     grt-28
+=======================================  ==========  ==========
+setup WNS after the tree                 +0.064 ns   -8.580 ns
+slew violations after the tree           37          649
+overflow                                 6,059       19,594
+overflow met1 / met2 / met3 / met4       3,332 /     10,492 /
+                                         1,544 /     5,320 /
+                                         997 / 186   3,424 / 358
+units over the macros                    4,606       14,977
+wirelength at global route               3.28 m      3.79 m
+setup WNS after global route             -0.960 ns   -14.667 ns
+=======================================  ==========  ==========
+
+Its worst paths end in lane 3 of slice 1, which placement spread towards the mask unit::
+
+    -8.580 g_slice[1].u_slice/g_lane[3].u_lane/captured[7]_reg -> g_slice[1].u_slice/g_lane[3].u_lane/result[5]_reg
+
+Bank 0 in the west also splits the readout's first pair (slices 0 and 1) across the middle column. The
+mask RAM stays in the north-west corner.
