@@ -108,7 +108,7 @@ $(BUILD)/3_1_gpl.odb: $(BUILD)/stamps/3_1_gpl
 	$(call run,3_1_gpl,PLACE_PHASE=global $(OPENROAD) flow/place.tcl)
 
 $(BUILD)/stamps/3_place: $(BUILD)/3_1_gpl.odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/place.tcl flow/fanout.tcl $(BUILD)/3_1_gpl.odb $(SDC_ALL)
+	@$(STAMP) $@ flow/config.tcl flow/place.tcl flow/scan.tcl flow/fanout.tcl $(BUILD)/3_1_gpl.odb $(SDC_ALL)
 
 $(BUILD)/3_place.odb: $(BUILD)/stamps/3_place
 	$(call run,3_place,PLACE_PHASE=detail $(OPENROAD) flow/place.tcl)

@@ -322,8 +322,10 @@ Scan and test
 Every flop is a mux-D scan flop, and each of the 8 chains holds flops of
 one clock domain. Chains 0 to 6 are on ``clk`` with 744 flops each, and
 chain 7 is on ``hclk`` with 668 (``make scan-shift``, in the Status section
-of the README). The chains are stitched after global placement, along a
-serpentine of 50 um bands, so no lockup latch is needed. No chain ends on
+of the README). The chains are stitched once the read capture registers
+are placed, along serpentines of 50 um bands that each stay between two
+edges of the macro columns, so that no link crosses a macro. No lockup
+latch is needed. No chain ends on
 the first stage of a synchronizer. The RTL drives ``scan_out`` low, so the
 chains exist only in the layout netlist.
 

@@ -27,9 +27,6 @@ if {$phase ne "detail"} {
   # on the outline sized for 45% routed. A smaller step grows the penalty more slowly, and takes more iterations.
   global_placement -timing_driven -density $place_density -max_phi_coef 1.03
 
-  # scan chains
-  stitch_scan_chains $scan_chains $scan_band
-  global_connect
   write_checkpoint 3_1_gpl
   if {$phase eq "global"} { exit }
 }
@@ -56,6 +53,11 @@ foreach macro [$block getInsts] {
   }
 }
 puts "place: $captured read capture loads beside their dout1 pins"
+
+# scan chains
+# They are stitched once the capture registers sit in their read bands, so that the order sees where each
+# flop ends.
+stitch_scan_chains $scan_chains $scan_band
 
 # repair
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO

@@ -104,26 +104,35 @@ proc may_be_sync_stage {inst domain} {
   return 0
 }
 
-# Chains run along a serpentine through the die in bands, so that each chain covers one area. chains is a
-# list of {domain count}, and chain numbers follow that order.
+# Chains run along a serpentine in bands, so that each chain covers one area. The die is cut into five
+# parts at the edges of the macro columns, and the order runs down the outer west channel, up the west
+# channel, down the row channels over the middle column, up the east channel and down the outer east
+# channel, so that no link between two flops crosses a macro. chains is a list of {domain count}, and chain
+# numbers follow that order.
 proc stitch_scan_chains {chains band} {
   set block [ord::get_db_block]
+  set edges [macro_column_edges $block]
+  set band_dbu [expr {$band * [$block getDbUnitsPerMicron]}]
+  set bands [expr {int([[$block getDieArea] yMax] / $band_dbu) + 1}]
   set flops {}
   foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
     set domain [clock_domain $inst]
     if {$domain eq ""} { error "scan: no clock port found behind [$inst getName]" }
     lassign [$inst getLocation] x y
-    set row [expr {int($y / ($band * 1000))}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend flops $domain [list $row $key $inst]
+    set part 0
+    foreach edge $edges {
+      if {$x >= $edge} { incr part }
+    }
+    set row [expr {int($y / $band_dbu)}]
+    if {$part % 2 == 0} { set row [expr {$bands - 1 - $row}] }
+    dict lappend flops $domain [list [expr {$part * $bands + $row}] $x $inst]
   }
   set chain 0
   set report {}
   foreach {domain count} $chains {
     if {![dict exists $flops $domain]} { error "scan: no registers on $domain" }
-    set ordered {}
-    foreach item [lsort -command compare_band [dict get $flops $domain]] { lappend ordered [lindex $item 2] }
+    set ordered [serpentine [dict get $flops $domain]]
     set total [llength $ordered]
     for {set k 0} {$k < $count} {incr k} {
       set first [expr {$k * $total / $count}]
@@ -147,9 +156,26 @@ proc stitch_scan_chains {chains band} {
   return $report
 }
 
-proc compare_band {a b} {
-  if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
-  return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : [lindex $a 1] > [lindex $b 1]}]
+# Bands run in turn east and west, counting only bands that hold flops, so that each band starts at the end
+# where the last one stopped.
+proc serpentine {items} {
+  set ordered {}
+  set eastward 1
+  set last_band ""
+  set members {}
+  foreach item [concat [lsort -integer -index 0 $items] {{end 0 {}}}] {
+    lassign $item band x inst
+    if {$band ne $last_band && [llength $members]} {
+      set sorted [lsort -integer -index 0 $members]
+      if {!$eastward} { set sorted [lreverse $sorted] }
+      foreach member $sorted { lappend ordered [lindex $member 1] }
+      set eastward [expr {!$eastward}]
+      set members {}
+    }
+    set last_band $band
+    lappend members [list $x $inst]
+  }
+  return $ordered
 }
 
 proc connect_chain {block chain members} {
@@ -188,4 +214,26 @@ proc remove_unloaded_tie {net} {
     if {[[$driver findITerm $other] getNet] eq "NULL"} { odb::dbInst_destroy $driver }
   }
   odb::dbNet_destroy $net
+}
+
+# west edge of the macro field, the two edges of the middle column and the east edge of the field
+proc macro_column_edges {block} {
+  set core [$block getCoreArea]
+  set third [expr {([$core xMax] - [$core xMin]) / 3}]
+  set field_west [$core xMax]
+  set field_east [$core xMin]
+  set middle_west [$core xMax]
+  set middle_east [$core xMin]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set field_west [expr {min($field_west, [$box xMin])}]
+    set field_east [expr {max($field_east, [$box xMax])}]
+    set center [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]
+    if {$center < $third || $center > 2 * $third} continue
+    set middle_west [expr {min($middle_west, [$box xMin])}]
+    set middle_east [expr {max($middle_east, [$box xMax])}]
+  }
+  if {$middle_west >= $middle_east} { error "scan: no macro in the middle column" }
+  return [list $field_west $middle_west $middle_east $field_east]
 }

@@ -462,6 +462,66 @@ The records below each row explain the runs that changed the flow.
      - not run
      - 453,036
      - 44.6%
+   * - grt-29
+     - scratch (4b0429b with the scan order by region)
+     - global route
+     - -1.670 (flow SDC)
+     - -20.3 (flow SDC)
+     - 0.001 (fast)
+     - 5,243
+     - not run
+     - 445,327
+     - 43.8%
+   * - grt-30
+     - scratch (grt-29 with the east slices moved and legalized)
+     - global route
+     - -24.565 (flow SDC)
+     - -1,224.4 (flow SDC)
+     - -0.145 (fast)
+     - 248,554
+     - not run
+     - 472,253
+     - 46.5%
+   * - grt-31
+     - scratch (grt-29 with the east slices moved and placed again)
+     - global route
+     - -2.560 (flow SDC)
+     - -42.5 (flow SDC)
+     - -0.097 (fast)
+     - 10,039
+     - not run
+     - 451,528
+     - 44.4%
+   * - grt-32
+     - scratch (grt-29 with the east slices moved and held)
+     - global route
+     - -1.492 (flow SDC)
+     - -38.2 (flow SDC)
+     - 0.028 (fast)
+     - 17,762
+     - not run
+     - 454,959
+     - 44.8%
+   * - grt-33
+     - scratch (grt-29 with the row-1 banks writing south, pin channels 43 and 42 um)
+     - global route
+     - -4.430 (flow SDC)
+     - -45.5 (flow SDC)
+     - -0.078 (fast)
+     - 8,015
+     - not run
+     - 452,165
+     - 44.5%
+   * - route-5
+     - scratch (grt-29, the flow of its scan order)
+     - finish
+     - -2.531 (sign-off)
+     - -31.6 (sign-off)
+     - -0.003 (tt, sign-off)
+     - 5,243
+     - 3,623 (sign-off)
+     - 457,571
+     - 45.0%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -578,3 +638,11 @@ again with up to 16 rounds and was stopped in round 10, and grt-27 is route-3's 
 adjustments, through global route and four rounds of detailed routing; both ran at 14 threads, and their DRC
 figure is the router's count. Grt-28 swapped the mask RAM and bank 0 and ran from the floorplan at 14
 threads. Record: ``grt_trials.rst``.
+
+Grt-29 to grt-33 ran in scratch worktrees of 4b0429b from the floorplan, grt-29 to grt-32 at 4 to 7 threads
+and grt-33 at one; their setup and hold figures are after global route with the flow's SDC on estimated
+parasitics. Grt-29 stitches the scan chains by region, grt-30 to grt-32 move the east slices' cells back to
+their channel in three ways, and grt-33 turns the row-1 banks. Route-5 is grt-29's database through detailed
+routing at 14 threads (``ROUTE_ITERATIONS=8``) and the finish stage; its timing figures and DRC count are
+from ``signoff run --only routing,slack,clocks``, and its router count after the last round is 3,772
+(route-3: 5,493). Record: ``route5.rst``.

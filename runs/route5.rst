@@ -1,0 +1,169 @@
+Scan chains by region and slices held to their channels
+========================================================
+
+Route-3's overflow lies over the middle macro column, on gcells with no capacity, and comes from nets that
+join the two inner lane channels (``grt_trials.rst``). Two sources of such nets were taken up: the scan
+links, which the flow stitched along bands that run across the whole die, and the cells of the east slices
+that global placement draws into the west channel. Each change ran from the floorplan in a scratch worktree
+of 4b0429b, with the synthesis of the base, to global route. Setup is at ss_100C_1v60 and hold at
+ff_n40C_1v95, with the flow's SDC and estimated parasitics. Paths through an SRAM rest on its typical-only
+Liberty and are estimates.
+
+Scan chains by region (grt-29)
+------------------------------
+
+The flow stitched each chain along a serpentine of 50 um bands across the full width of the die, right after
+global placement. Within a band the order jumps from the west lane channel to the east one over a middle
+macro, and from the pin channels into a lane channel over an outer macro. On route-3's placed database the
+clk chains hold 35 links that cross a macro whichever way they turn, and 25 that join the two sides of the
+middle column.
+
+In grt-29 the die is cut into five parts at the edges of the macro columns. The order runs down the outer
+west channel, up the west part, down the row channels over the middle column, up the east part and down the
+outer east channel, and within each part the bands alternate east and west, counting only the bands that
+hold flops. The chains are also stitched later, once the read capture registers sit in their bands, so
+that the order sees where each flop ends. On the same route-3 positions this order leaves 2 links that
+cross a macro and none that joins the two sides, and the clk links shorten from 122.5 mm to 102.6 mm.
+The floorplan check passes on grt-29's placed database (8 chains, 744 flops on each clk chain and 668 on
+the hclk one), and ``tests/scan_shift.py`` passes on its netlist after the tree (5,876 flops in 8 chains).
+
+=======================================  ==========  ==========
+                                         route-3     grt-29
+=======================================  ==========  ==========
+setup WNS after the tree                 +0.064 ns   -0.161 ns
+hold WNS after the tree (fast)           +0.051 ns   +0.051 ns
+overflow                                 6,059       5,243
+overflow met1 / met2 / met3 / met4       3,332 /     2,778 /
+                                         1,544 /     1,441 /
+                                         997 / 186   830 / 194
+units over the macros                    4,606       4,018
+units in the channels                    1,353       1,138
+global-route demand                      358,274     350,864
+setup WNS / TNS after global route       -0.960 ns / -1.670 ns /
+                                         -20.6 ns    -20.3 ns
+hold WNS after global route (fast)       -0.023 ns   +0.001 ns
+=======================================  ==========  ==========
+
+Over the middle column the zero-capacity overflow fell from 4,144 to 3,597 units, and the channel overflow
+there from 1,061 to 844.
+
+East slices held to their channels (grt-30 to grt-32)
+-----------------------------------------------------
+
+After the timing-driven global placement of route-3, 2,253 cells of slices lie beyond the middle column from
+the channel that their bank's write corner faces: about 330 in each of slices 0 to 3 and 6 (their row tests
+and broadcast registers), lane 3 of slice 5 (422 cells) and 98 cells of slice 4. Each trial moved these
+cells across, apart from the drivers of a bank's port-1 address and select, and then placed them in one of
+three ways. All three carry grt-29's scan order.
+
+* Grt-30 put each moved cell in the middle of its target channel at its own height and left the spreading to
+  legalization.
+* Grt-31 shifted each cell by the distance between the two channels and ran a second global placement from
+  there (``-skip_initial_place``). An incremental placement (``-incremental``) does nothing here, since
+  every cell is placed (GPL-0156).
+* Grt-32 shifted the cells in the same way and held them fixed (FIRM) during the second placement, so that
+  the others made room around them.
+
+=======================================  ==========  ==========  ==========  ==========
+                                         grt-29      grt-30      grt-31      grt-32
+=======================================  ==========  ==========  ==========  ==========
+repair buffers after placement           223         767         313         347
+HPWL added by legalization               4%          16%         4%          4%
+overflow                                 5,243       248,554     10,039      17,762
+setup WNS after global route             -1.670 ns   -24.565 ns  -2.560 ns   -1.492 ns
+hold WNS after global route (fast)       +0.001 ns   -0.145 ns   -0.097 ns   +0.028 ns
+=======================================  ==========  ==========  ==========  ==========
+
+In grt-31 the second placement drew the cells back: slices 0 to 3 and 6 again had 315 to 335 cells west of
+the middle column. In grt-32 slices 0 to 3 stayed east, but 1,657 of slice 6's 2,480 cells went west,
+so that bank 6's write bus crossed the middle column instead. The placed cell area per region explains it.
+In grt-29 the east channel beside the top macro row holds 56,522 um2 and the west one 60,192 um2, and
+in grt-32 57,056 and 59,069 um2. The five east slices (about 23,500 um2 each) and the readout
+(52,479 um2) do not fit in the east channel at the placement density, while the west channel holds three
+slices, the register bank (51,726 um2) and the mask unit (50,058 um2). Placement balances the two channels
+by putting about a seventh of every east slice in the west channel.
+
+Write corners spread over the junctions (grt-33)
+------------------------------------------------
+
+In route-3 the write corners of banks 0, 1, 3 and 6 meet where the pin channel between rows 1 and 2 joins the
+east lane channel, and the six read bands of rows 0 and 1 all lie in the pin channel between them. Grt-33
+turned the row-1 banks so that they write at their south corners and read on their north edge (bank 7 and
+bank 3 MY, bank 1 R0) and made the two pin channels 43 and 42 um deep instead of 55 and 30, so that each
+holds three read bands and each east junction two write corners. The grid check passed at those depths.
+Everything else is grt-29's flow, run at one thread.
+
+=======================================  ==========  ==========
+                                         grt-29      grt-33
+=======================================  ==========  ==========
+setup WNS after the tree                 -0.161 ns   -3.043 ns
+slew violations after the tree           86          180
+overflow                                 5,243       8,015
+units over the macros (middle column)    4,018       6,238
+                                         (3,597)     (4,059)
+units over the west column's macros      380         1,943
+setup WNS after global route             -1.670 ns   -4.430 ns
+hold WNS after global route (fast)       +0.001 ns   -0.078 ns
+=======================================  ==========  ==========
+
+The overflow moved onto the mask RAM and bank 7, where the west lanes now run between a read band in the
+upper pin channel and a write corner in the lower one, and over bank 3. Grt-33 is dropped.
+
+Route-5
+-------
+
+Route-5 is grt-29's database through antenna repair and nine rounds of detailed routing at 14 threads
+(``ROUTE_ITERATIONS=8``, 1 h 10 min for the stage) and the finish stage, which starts from the detailed
+route as in the release run. The router's count fell faster than route-3's from round 2 on:
+
+=======  ==========  ==========
+round    route-3     route-5
+=======  ==========  ==========
+0        65,961      64,024
+1        44,419      41,028
+2        40,204      38,629
+3        16,038      14,891
+4        9,930       8,293
+5        8,140       5,875
+6        6,959       4,909
+7        6,108       4,245
+8        5,493       3,772
+=======  ==========  ==========
+
+``signoff run signoff/gladstone_pme.toml --only routing,slack,clocks -j 13`` on route-5's database, beside
+the release run's whole sign-off run of route-3:
+
+=======================================  ====================  ====================
+sign-off                                 route-3 (release)     route-5
+=======================================  ====================  ====================
+router rule violations                   5,329                 3,623
+met1 / met2 / met3 / met4 shorts         2,115 / 1,258 /       1,494 / 747 /
+                                         529 / not kept        331 / 165
+setup WNS, func, ss_100C_1v60            -2.949 ns, 46         -2.531 ns, 43
+                                         endpoints             endpoints
+hold WNS, func                           -0.015 ns at          -0.003 ns at
+                                         ff_n40C_1v95, 9       tt_025C_1v80, 1
+                                         endpoints             endpoint; ss and ff
+                                                               pass
+clk port-register skew, func, ss         0.513 ns              0.515 ns
+clock-pin slew, tt_025C_1v80             170.75 ps on 14 pins  174.54 ps on 5 pins
+=======================================  ====================  ====================
+
+The worst setup path is route-3's, from slice 1's sweep factor to lane 2 of that slice::
+
+    -2.5311 g_slice[1].u_slice/sweep_decay[0]_reg/Q -> g_slice[1].u_slice/g_lane[2].u_lane/result[2]_reg/D
+
+The one hold miss is a scan link into slice 6 (``u_regs/u_core/cfg_ratio[5]_reg`` to
+``g_slice[6].u_slice/g_lane[2].u_lane/captured[0]_reg/SCD``), by 3.4 ps at tt_025C_1v80. Of the 3,623
+violations, 2,124 lie over the middle column (x = 869 to 1,546 um), 1,351 of them at the height of bank 6,
+where wires cross the macro, and most of the rest along the pin channels and the north strip beside it.
+
+Outcome
+-------
+
+The scan order of grt-29 goes into the flow (``flow/scan.tcl``, ``flow/place.tcl``), and route-5 replaces
+route-3 as the base database. Holding the slices to their channels is dropped: with 20 lanes east of the
+middle column and 12 west of it, the east channel cannot hold them all, and placement balances the two
+channels by putting part of every east slice in the west one. The overflow of route-5 (5,243 units) still
+stops routing from closing, and what remains follows from the crossing wiring over the middle column
+(``grt_trials.rst``).
