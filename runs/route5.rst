@@ -158,6 +158,79 @@ The one hold miss is a scan link into slice 6 (``u_regs/u_core/cfg_ratio[5]_reg`
 violations, 2,124 lie over the middle column (x = 869 to 1,546 um), 1,351 of them at the height of bank 6,
 where wires cross the macro, and most of the rest along the pin channels and the north strip beside it.
 
+Whole sign-off of route-5
+-------------------------
+
+With route-5's views in place, ``signoff run signoff/gladstone_pme.toml -j 2`` in the worktree at dd4bb78
+gave SIGNOFF FAIL (not signed off), 58 min::
+
+    SIGNOFF FAIL gladstone_pme (not signed off): 23 passed; failed: record; open: routing, antenna, drc,
+    lvs, slack, clocks, electrical; not applicable: frozen, levels, faults
+
+Rebuilt passes on the new views, and record failed on the release's figures in ``signoff.csv``::
+
+    fail setup_slack_ns: -2.5311, recorded as -2.949 (within 0.267)
+    fail wire_length_um: 2.513e+06, recorded as 2.5732e+06 (within 5.15e+04)
+    fail excepted_endpoints: 5412, recorded as 5372 (within 0.02)
+
+``signoff run --only routing,slack,exceptions,constrained --record -j 2`` then wrote route-5's figures
+to ``signoff.csv``. Beside the release run's whole sign-off of route-3:
+
+=======================================  ====================  ====================
+whole sign-off                           route-3 (release)     route-5
+=======================================  ====================  ====================
+antenna                                  203 nets              193 nets
+DRC rules failing, m1.2 / m2.2           9 of 12, 2,015 / 571  9 of 12, 867 / 532
+LVS shorts                               91                    82
+wire touching an SRAM's inner metal      11,610 places         4,805 places
+slew over 0.75 ns, ss_100C_1v60          3,622 pins            3,392 pins
+capacitance over the limit, ss           33 pins               36 pins
+static IR drop, worst rail               0.43% (estimate)      0.44% (estimate)
+power                                    182.1 mW (estimate)   181.7 mW (estimate)
+clk insertion, routed-stage check        3.529 ns at most      3.672 ns at most
+=======================================  ====================  ====================
+
+The three pins more over their capacitance limit are two of bank 0's ``dout1`` bits (up to 179.9 fF
+against 27.56), which reach their capture registers round the violations, and one lane gate; the worst
+antenna ratio at a cell is on the same net, bank 0's ``dout1[6]``, at 8,350 against 400 on met3.
+``make checks`` on route-5 passes (scan shift through 5,876 flops in 8 chains, the four-state run, the
+mutant proofs and the routed-stage check), with the two open items of the release: 361 drivers without
+full parasitics and clk insertion at 3.672 ns at most.
+
+Base views and their port timing
+--------------------------------
+
+``make views REVISION=base`` with ``OPEN_DRIVERS=361`` built every view of route-5's database (one thread);
+each Liberty log says ``TRIAL ONLY, 361 drivers without full parasitics``, the same count as the release
+database's. The LEF and the three Liberty files were copied to ``views/base`` by ``make views-copy
+REVISION=base ACCEPT_OPEN=1``, and the whole sign-off run below passes rebuilt on them.
+
+The port timing was compared at the release's seven ports, as in ``release.rst``, with an own OpenSTA
+session (not part of the flow) on the views' netlist, their SPEF of each corner and the ``func`` SDC with
+propagated clocks. The STA figure is the setup requirement at an input port (the period less the
+uncertainty, the slack and the port's arrival) and the data arrival at an output port from the launching
+edge. The Liberty's is the larger of rise and fall, interpolated at 10 fF for outputs.
+
+================  ==============  ==============  ==============  ==============
+port              figure          ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+                                  Liberty / STA   Liberty / STA   Liberty / STA
+================  ==============  ==============  ==============  ==============
+acq_valid         setup           1.059 / 0.997   0.369 / 0.326   0.197 / 0.167
+disp_ready        setup           2.639 / 2.680   1.092 / 1.106   0.557 / 0.556
+ahb_haddr[3]      setup           5.414 / 5.719   2.580 / 2.731   1.470 / 1.570
+acq_ready         clk to out      4.167 / 4.783   2.269 / 2.601   1.472 / 1.687
+disp_valid        clk to out      4.392 / 5.017   2.436 / 2.775   1.556 / 1.777
+ahb_hreadyout     clk to out      3.636 / 3.999   2.006 / 2.204   1.287 / 1.413
+ahb_hrdata[3]     clk to out      4.150 / 4.539   2.231 / 2.441   1.409 / 1.542
+================  ==============  ==============  ==============  ==============
+
+The clock-to-output arcs are 0.13 to 0.63 ns shorter than the STA figures, the ``hclk`` input setup arc
+0.10 to 0.31 ns shorter, and the two ``clk`` input setup arcs lie within 0.062 ns of them. The same session without the SDC's derates and without its driving cell on the
+inputs, as the views are written, gives every setup figure of the Liberty to the picosecond and
+clock-to-output within 0.036 ns of it at every corner, so the difference is again the 5% derate and the
+``sky130_fd_sc_hd__buf_2`` that the SDC puts on every input, ``clk`` and ``hclk`` among them. The seven
+paths pass no SRAM.
+
 Outcome
 -------
 

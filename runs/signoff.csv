@@ -9,16 +9,16 @@ gladstone_pme,cell_area_um2,446537
 gladstone_pme,core_area_um2,3.57683e+06
 gladstone_pme,die_area_um2,3.61959e+06
 gladstone_pme,die_aspect,1.62915
-gladstone_pme,excepted_endpoints,5372
+gladstone_pme,excepted_endpoints,5412
 gladstone_pme,exceptions,8
-gladstone_pme,hold_slack_ns,-0.015256
+gladstone_pme,hold_slack_ns,-0.003388
 gladstone_pme,max_delays_ns,53.333
 gladstone_pme,period_ns,13.333
 gladstone_pme,power_mw,182.096
-gladstone_pme,setup_slack_ns,-2.94897
+gladstone_pme,setup_slack_ns,-2.53114
 gladstone_pme,synth_cells,30835
-gladstone_pme,timed_endpoints,29822
-gladstone_pme,wire_length_um,2.57315e+06
+gladstone_pme,timed_endpoints,29842
+gladstone_pme,wire_length_um,2.51303e+06
 gladstone_pme-eco,bench_concurrent_readout_cycles,2047
 gladstone_pme-eco,bench_ingest_cycles,2040
 gladstone_pme-eco,bench_power_from_ns,140878
