@@ -55,21 +55,22 @@ it. The figures so far are listed below.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 2.946 ns
-     - 1.652 ns
-     - 1.075 ns
+     - 3.062 ns
+     - 1.726 ns
+     - 1.114 ns
    * - ``hclk``
-     - 2.144 ns
-     - 1.210 ns
-     - 0.791 ns
+     - 2.223 ns
+     - 1.256 ns
+     - 0.810 ns
 
-These are sign-off's figures for the release run of the base revision (the
-floorplan of route-3, finished from its detailed route), with the 5%
-derate. The ECO keeps the clock tree, so they stand for both revisions.
-Port budgets count from these means. The spread of ``clk`` arrivals is
-1.67 ns, and the routed maximum at a single pin is 3.529 ns, over the
-3.5 ns limit (mean 2.943 ns on the views' own extraction, without derate;
-the routed-stage check of the release run). The layout still holds
+These are sign-off's figures at the port registers of the base revision
+as the flow of dd4bb78 builds it (route-5), with the 5% derate. In release
+1.0 (route-3) they were 2.946, 1.652 and 1.075 ns on ``clk`` and 2.144,
+1.210 and 0.791 ns on ``hclk``, and the ECO revision, which keeps the
+base's tree, still has those. Port budgets count from these means. On
+route-5 the ``clk`` arrivals at the 5,226 register clock pins run from
+1.842 ns to 3.672 ns, over the 3.5 ns limit at the top (mean 3.059 ns on
+the views' own extraction, without derate; the routed-stage check). The layout still holds
 detailed-route violations, so the figures will move once the routing is
 clean. Figures at the SRAM clock pins are estimates, since the macro has a
 typical-only model.
@@ -204,11 +205,11 @@ and wire delay. A neighbour clocked late loses setup margin on the block's
 inputs and must cover hold on the block's outputs with wire delay.
 
 The block holds its own port registers within 0.5 ns of the mean in
-``func`` and 1.2 ns in ``shift``. In the release run the ``clk`` port
-registers spread 0.513 ns at ss_100C_1v60 in ``func``
-(``u_readout/fifo_data[5][62]_reg`` at 3.459 ns against the mean of
-2.946 ns), just over the limit, and lie within it at the other corners
-and in ``shift``; the ``hclk`` ones spread 0.205 ns. The Liberty views are written with propagated clocks, so
+``func`` and 1.2 ns in ``shift``. On route-5 the ``clk`` port registers
+spread 0.515 ns at ss_100C_1v60 in ``func``
+(``u_ingest/beat_base[1][4]_reg`` at 2.547 ns against the mean of
+3.062 ns), just over the limit, and lie within it at the other corners
+and in ``shift``; the ``hclk`` ones spread 0.489 ns against 0.6. The Liberty views are written with propagated clocks, so
 their arcs count from the clock pins and include the block's tree.
 
 Pins
@@ -302,9 +303,8 @@ met4 ring, which the met5 straps cross and join on its west and east bars.
 The cell rails are on met1, 0.48 um wide.
 
 The static drop may be at most 3% of 1.8 V (54 mV) on each rail, at the
-workload's power plus 12 mW for each SRAM. In the release run of the base
-it was 7.87 mV (0.437%) at 182.1 mW in all (route-1: 8.56 mV on vccd1 at
-179.54 mW). These figures are estimates, since the SRAM has typical-only
+workload's power plus 12 mW for each SRAM. On route-5 it was 7.85 mV
+(0.44%) at 181.7 mW in all (release 1.0: 7.87 mV at 182.1 mW). These figures are estimates, since the SRAM has typical-only
 views.
 
 Layers
@@ -432,9 +432,10 @@ The LEF abstract and the three Liberty views of each revision are
 committed under ``views/base`` and ``views/eco``, and sign-off's rebuilt
 check holds them to a fresh ``make views``. ``make views-copy`` copies
 them there from the build folder of the revision. GDS, netlist, SPEF and
-SDC views are built, never committed. Until the release's database is
-routed the folders hold only their notes, so the rebuilt check fails and
-stands in ``signoff/pending``.
+SDC views are built, never committed. ``views/base`` holds the views of
+route-5, and ``views/eco`` those of the ECO database of release 1.0, which
+was made from route-3, so the ECO's rebuilt check fails until the ECO is
+rebuilt on route-5.
 
 For an early abstract, ``make views-lef views-verilog views-lib views-sdc
 FINAL_ODB=build/flow/3_place.odb PARASITICS=placement`` writes trial views
@@ -451,30 +452,33 @@ says so, on the sign-off command's verdict SIGNOFF PASS. The items below
 stand in ``signoff/pending`` or in the README's open items. Route-1 figures
 are on the earlier floorplan.
 
-* Layout. The release run (route-3's floorplan, rebuilt from committed
-  files) leaves 5,493 detailed-route violations in the router's count
-  (5,329 in sign-off's; met1 and met2 shorts and spacing) and 203 antenna
-  nets, from 6,059 units of global-route overflow over the middle macro
-  column. DRC fails 9 of 12 rules, and LVS finds 91 shorts and 11,610
-  places where a wire touches an SRAM's inner met1.
-* Timing. Setup WNS -2.949 ns at ss_100C_1v60 on 46 endpoints, on wires
-  detoured round the violations, and hold WNS -0.015 ns at ff_n40C_1v95 on
-  9 endpoints (``acq_data[61]`` to its ingest register); no repair runs
-  after detailed routing, since the route-repair stage has not completed.
-* Clocks. ``clk`` port registers spread 0.513 ns at ss_100C_1v60 in
-  ``func`` against 0.5 ns; 14 clock pins reach 170.75 ps of slew at
-  tt_025C_1v80 against 150 ps; the routed maximum insertion is 3.529 ns.
-* Electrical. 3,622 pins over the 0.75 ns slew limit at ss_100C_1v60, and
-  the mask RAM's ``dout0`` drives up to 124.3 fF against 27.56 fF.
-* Views. The LEF and Liberty views of the base revision's release
-  database are committed although 361 of its drivers lack full
-  parasitics (the nets that the router leaves open); the arcs through
-  those nets are approximate. They carry neither the SDC's 5% derate nor
-  a driving cell on the inputs: at ss_100C_1v60 their clock-to-output
-  arcs are up to 0.62 ns shorter than the block's own timing with both
-  (``runs/release.rst``), so the top applies its own drivers and
-  derates.
-* The ECO revision inherits the base's layout and its open items.
+* Layout. Route-5 (route-3's floorplan with the scan chains stitched by
+  region) leaves 3,772 detailed-route violations in the router's count
+  (3,623 in sign-off's; met1 and met2 shorts and spacing) and 193 antenna
+  nets, from 5,243 units of global-route overflow over the middle macro
+  column. DRC fails 9 of 12 rules, and LVS finds 82 shorts and 4,805
+  places where a wire touches an SRAM's inner met1. Release 1.0 (route-3)
+  had 5,329 violations in sign-off's count.
+* Timing. Setup WNS -2.531 ns at ss_100C_1v60 on 43 endpoints, on wires
+  detoured round the violations, and hold WNS -0.003 ns at tt_025C_1v80 on
+  one scan link; no repair runs after detailed routing, since the
+  route-repair stage has not completed.
+* Clocks. ``clk`` port registers spread 0.515 ns at ss_100C_1v60 in
+  ``func`` against 0.5 ns; 5 clock pins reach 174.54 ps of slew at
+  tt_025C_1v80 against 150 ps; the routed maximum insertion is 3.672 ns.
+* Electrical. 3,392 pins over the 0.75 ns slew limit at ss_100C_1v60; the
+  mask RAM's ``dout0`` drives up to 172.1 fF and two of bank 0's ``dout1``
+  bits up to 179.9 fF against 27.56 fF.
+* Views. The LEF and Liberty views of route-5's base database are
+  committed although 361 of its drivers lack full parasitics (the nets
+  that the router leaves open); the arcs through those nets are
+  approximate. They carry neither the SDC's 5% derate nor a driving cell
+  on the inputs: at ss_100C_1v60 their clock-to-output arcs are up to
+  0.63 ns shorter than the block's own timing with both
+  (``runs/route5.rst``), so the top applies its own drivers and derates.
+* The ECO revision inherits the base's layout and its open items. Its
+  committed views and figures are still those of release 1.0, made from
+  route-3; its rebuild on route-5 stopped on the router (``runs/route5.rst``).
 * Four mutants survive sign-off's bench run, above the bars of 26 of 30
   and 14 of 20. Two of them are proved to change no output by
   ``make mutant-proofs``.

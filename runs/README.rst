@@ -522,6 +522,16 @@ The records below each row explain the runs that changed the flow.
      - 3,623 (sign-off)
      - 457,571
      - 45.0%
+   * - eco-4
+     - scratch (route-5, make eco)
+     - ECO detailed route, stopped in round 3 of its third run
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 44,220 (router, third run)
+     - not measured
+     - not measured
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -645,4 +655,6 @@ parasitics. Grt-29 stitches the scan chains by region, grt-30 to grt-32 move the
 their channel in three ways, and grt-33 turns the row-1 banks. Route-5 is grt-29's database through detailed
 routing at 14 threads (``ROUTE_ITERATIONS=8``) and the finish stage; its timing figures and DRC count are
 from ``signoff run --only routing,slack,clocks``, and its router count after the last round is 3,772
-(route-3: 5,493). Record: ``route5.rst``.
+(route-3: 5,493). Eco-4 is ``make eco`` on route-5 at 14 threads: every moved port met the ECO's budgets after global
+route (``disp_ready`` +0.398 ns), and its detailed route stopped twice on DRT-1231 and was stopped in its
+third run. Record: ``route5.rst``.

@@ -197,6 +197,27 @@ antenna ratio at a cell is on the same net, bank 0's ``dout1[6]``, at 8,350 agai
 mutant proofs and the routed-stage check), with the two open items of the release: 361 drivers without
 full parasitics and clk insertion at 3.672 ns at most.
 
+The ECO on route-5
+------------------
+
+``make eco THREADS=14 ROUTE_ITERATIONS=8`` ran on route-5's final database from 03:53 UTC. Its first part
+did what it did on route-3: 67 display pins and their port buffers moved, 75 cells added, 69 resized and 66
+moved, 281 nets to reroute, and every moved port within the ECO's budgets after global route (acquisition
+inputs +1.820 ns, ``acq_ready`` +4.631 ns, ``disp_ready`` +0.398 ns, display outputs +3.671 ns at
+ss_100C_1v60). Its detailed route of the whole database then stopped twice on a pin that the ECO had not
+touched::
+
+    [ERROR DRT-1231] Pin g_slice\[2\].u_slice/sweep_decay\[2\]_reg/RESET_B does not have access point
+    [ERROR DRT-1231] Pin u_regs/u_core/cfg_min_records\[4\]_reg/RESET_B does not have access point
+
+the first in round 0, the second in round 7 of the rerun, after 37,141, 35,582, 34,658, 31,890, 30,039,
+28,613 and 27,607 violations. Each rerun takes the named net's wires off and routes again in the same
+session, and the third route began at 49,045 violations, since the router keeps its state, as in the
+release run (``release.rst``). It was stopped in its round 3 at 05:39 UTC, after 44,532 and 44,220, since
+it could not end near the release's ECO and leave time for the ECO's views and sign-off. The ECO revision
+therefore stays the release's, and the fix named there, a rerun in a session of its own, is still to be
+made.
+
 Base views and their port timing
 --------------------------------
 
@@ -235,7 +256,8 @@ Outcome
 -------
 
 The scan order of grt-29 goes into the flow (``flow/scan.tcl``, ``flow/place.tcl``), and route-5 replaces
-route-3 as the base database. Holding the slices to their channels is dropped: with 20 lanes east of the
+route-3 as the base database, with its views committed. The ECO revision stays the release's until its
+route is rerun in a session of its own. Holding the slices to their channels is dropped: with 20 lanes east of the
 middle column and 12 west of it, the east channel cannot hold them all, and placement balances the two
 channels by putting part of every east slice in the west one. The overflow of route-5 (5,243 units) still
 stops routing from closing, and what remains follows from the crossing wiring over the middle column
