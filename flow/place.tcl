@@ -26,7 +26,7 @@ if {$phase ne "detail"} {
   # With the default density penalty step (max_phi_coef 1.05) this placement diverged at an overflow of 0.22
   # on the outline sized for 45% routed. A smaller step grows the penalty more slowly, and takes more iterations.
   global_placement -timing_driven -density $place_density -max_phi_coef 1.03
-
+  global_connect
   write_checkpoint 3_1_gpl
   if {$phase eq "global"} { exit }
 }
