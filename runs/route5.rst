@@ -252,6 +252,14 @@ clock-to-output within 0.036 ns of it at every corner, so the difference is agai
 ``sky130_fd_sc_hd__buf_2`` that the SDC puts on every input, ``clk`` and ``hclk`` among them. The seven
 paths pass no SRAM.
 
+Rebuild from a clean clone
+--------------------------
+
+``make final THREADS=14`` in a clean clone of cd4a01f, whose only flow change from route-5's worktree is the
+``global_connect`` that the placement gate needs, gave the same tree summary and the same global-route table
+as route-5, and the same router counts in rounds 0 to 4 (64,024, 41,028, 38,629, 14,891 and 8,293). Its
+later rounds had not finished when this record was written.
+
 Outcome
 -------
 
