@@ -257,8 +257,8 @@ Rebuild from a clean clone
 
 ``make final THREADS=14`` in a clean clone of cd4a01f, whose only flow change from route-5's worktree is the
 ``global_connect`` that the placement gate needs, gave the same tree summary and the same global-route table
-as route-5, and the same router counts in rounds 0 to 4 (64,024, 41,028, 38,629, 14,891 and 8,293). Its
-later rounds had not finished when this record was written.
+as route-5, and the same router counts in all nine rounds, from 64,024 to 3,772. Its final summary and its final DEF
+equal route-5's to the byte, so the committed views of route-5 are those that ``make`` builds.
 
 Outcome
 -------
