@@ -478,7 +478,11 @@ are on the earlier floorplan.
   (``runs/route5.rst``), so the top applies its own drivers and derates.
 * The ECO revision inherits the base's layout and its open items. Its
   committed views and figures are still those of release 1.0, made from
-  route-3; its rebuild on route-5 stopped on the router (``runs/route5.rst``).
+  route-3. Its rebuild on route-5 (eco-5, ``runs/eco5.rst``) ran its
+  detailed route in full on the third attempt, each in a session of its
+  own, and ended at 13,136 router violations with every moved port within
+  the ECO's budgets on the flow's extraction; the views, sign-off and
+  checks of that database have not been run.
 * Four mutants survive sign-off's bench run, above the bars of 26 of 30
   and 14 of 20. Two of them are proved to change no output by
   ``make mutant-proofs``.
