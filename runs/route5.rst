@@ -260,6 +260,25 @@ Rebuild from a clean clone
 as route-5, and the same router counts in all nine rounds, from 64,024 to 3,772. Its final summary and its final DEF
 equal route-5's to the byte, so the committed views of route-5 are those that ``make`` builds.
 
+Rebuild on a new machine
+------------------------
+
+On 2026-12-22 the build cache was empty on a new machine of the same kind. ``make final THREADS=14`` in the
+main checkout at 4657e18 (the flow of cd4a01f) ran from 14:41 to 15:32 UTC: the same global-route table
+(5,243 units of overflow) and the same router counts in all nine rounds (64,024 to 3,772). The base views
+that ``OPEN_DRIVERS=361 make views-lef views-lib`` then wrote equal the committed ``views/base`` to the byte.
+
+The whole sign-off run on that database, ``make signoff-run SIGNOFF_JOBS=2`` (``signoff run
+signoff/gladstone_pme.toml -j 2``, 40 min, beside the ECO's 14-thread route), gives::
+
+    SIGNOFF OPEN gladstone_pme (not signed off): 24 passed; open: routing, antenna, drc, lvs, slack,
+    clocks, electrical; not applicable: frozen, levels, faults
+
+Its figures are route-5's: 3,623 router violations, setup -2.531 ns at ss_100C_1v60, hold -0.003 ns at
+tt_025C_1v80, port skew 0.515 ns, clock-pin slew 174.54 ps, IR drop 7.85 mV (0.44%, estimate). Record now
+passes (22 of 22), since ``runs/signoff.csv`` holds route-5's figures. ``make checks`` after it: 0 failed
+(scan shift, the four-state run, the mutant proofs and the routed-stage check).
+
 Outcome
 -------
 
