@@ -66,8 +66,10 @@ it. The figures so far are listed below.
 These are sign-off's figures at the port registers of the base revision
 as the flow of dd4bb78 builds it (route-5), with the 5% derate. In release
 1.0 (route-3) they were 2.946, 1.652 and 1.075 ns on ``clk`` and 2.144,
-1.210 and 0.791 ns on ``hclk``, and the ECO revision, which keeps the
-base's tree, still has those. Port budgets count from these means. On
+1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-5) keeps the base's
+tree; its means are 3.071, 1.730 and 1.116 ns on ``clk`` and 2.252, 1.270
+and 0.817 ns on ``hclk``, the ECO's own cells and wires moving them by at
+most 29 ps. Port budgets count from these means. On
 route-5 the ``clk`` arrivals at the 5,226 register clock pins run from
 1.842 ns to 3.672 ns, over the 3.5 ns limit at the top (mean 3.059 ns on
 the views' own extraction, without derate; the routed-stage check). The layout still holds
@@ -433,9 +435,9 @@ committed under ``views/base`` and ``views/eco``, and sign-off's rebuilt
 check holds them to a fresh ``make views``. ``make views-copy`` copies
 them there from the build folder of the revision. GDS, netlist, SPEF and
 SDC views are built, never committed. ``views/base`` holds the views of
-route-5, and ``views/eco`` those of the ECO database of release 1.0, which
-was made from route-3, so the ECO's rebuilt check fails until the ECO is
-rebuilt on route-5.
+route-5, and ``views/eco`` those of eco-5, the ECO database that ``make
+eco`` makes from route-5 (``runs/eco5.rst``); sign-off's rebuilt check
+passes on both.
 
 For an early abstract, ``make views-lef views-verilog views-lib views-sdc
 FINAL_ODB=build/flow/3_place.odb PARASITICS=placement`` writes trial views
@@ -477,12 +479,11 @@ are on the earlier floorplan.
   0.63 ns shorter than the block's own timing with both
   (``runs/route5.rst``), so the top applies its own drivers and derates.
 * The ECO revision inherits the base's layout and its open items. Its
-  committed views and figures are still those of release 1.0, made from
-  route-3. Its rebuild on route-5 (eco-5, ``runs/eco5.rst``) ran its
-  detailed route in full on the third attempt, each in a session of its
-  own, and ended at 13,136 router violations with every moved port within
-  the ECO's budgets on the flow's extraction; the views, sign-off and
-  checks of that database have not been run.
+  views and figures are eco-5's, made from route-5 (``runs/eco5.rst``):
+  every moved port within the ECO's budgets (``disp_ready`` +0.087 ns of
+  slack on the flow's extraction), 264 cells changed (0.61%), and 12,055
+  violations in sign-off's count after its whole-database route, against
+  the base's 3,623.
 * Four mutants survive sign-off's bench run, above the bars of 26 of 30
   and 14 of 20. Two of them are proved to change no output by
   ``make mutant-proofs``.

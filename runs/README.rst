@@ -533,14 +533,15 @@ The records below each row explain the runs that changed the flow.
      - not measured
      - not measured
    * - eco-5
-     - scratch (route-5, ``make eco`` with the route in sessions of its own)
-     - ECO final and GDS, eco-count PASS (0.61%)
-     - -2.452 (flow)
-     - -24.6 (flow)
-     - -0.091 (ff, flow)
+     - scratch (route-5, ``make eco`` with the route in sessions of its own); rerun in the main checkout at
+       833f58b with the same figures
+     - ECO final, views and whole sign-off; eco-count PASS (0.61%), ``make REVISION=eco checks`` 0 failed
+     - -2.531 (sign-off)
+     - -31.6 (sign-off)
+     - -0.006 (ff, sign-off)
      - not measured
-     - 13,136 (router, round 8 of the third attempt)
-     - not measured
+     - 12,055 (sign-off; 13,136 in the router's round 8 of the third attempt)
+     - 447,330
      - 45.3%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path

@@ -36,11 +36,113 @@ Figures (flow extraction, ss_100C_1v60, the ECO's budgets)::
 The finish stage's summary: setup -2.452 ns at the slow corner, hold -0.091 ns at the fast corner
 (flow extraction, not sign-off's), 3,181 slew and 36 capacitance misses, utilization 45.3%.
 
-Not run
+Rerun on a new machine
+----------------------
+
+On 2026-12-22 the build cache was empty on a new machine of the same kind. After the base's rebuild
+(``runs/route5.rst``, Rebuild on a new machine), ``make eco THREADS=14`` in the main checkout at 833f58b ran
+from 15:32 to 17:34 UTC and repeated eco-5 in every figure above: the same ``5_1_eco`` (1 min), the same
+stop of attempt 1 in round 0 on ``sweep_decay\[2\]_reg/RESET_B``, attempt 2 stopping in round 7 on
+``cfg_min_records\[4\]_reg/RESET_B`` after 23,721 to 14,187, and attempt 3 running nine rounds from 23,866
+to 13,136; the same routed port slacks, finish summary and eco-count (264 cells, 0.61%). Neither pin that
+the router stopped on lies at a violation of the base's route: the nearest base violation of net12450 is a
+met1 short 70 um from its register, and net12464 has none.
+
+Port slack against the ECO's budgets (func, ss_100C_1v60, flow extraction), from the logs of ``make eco``:
+on the base's routed database before the ECO, after the ECO's global route, and after its detailed route.
+
+==============  =========  ==============  ==============
+port group      base       global route    routed
+==============  =========  ==============  ==============
+acq_inputs      +1.641 ns  +1.820 ns       +1.574 ns
+acq_ready       +4.720 ns  +4.631 ns       +4.573 ns
+disp_ready      +0.824 ns  +0.398 ns       +0.087 ns
+disp_outputs    +3.900 ns  +3.671 ns       +3.250 ns
+==============  =========  ==============  ==============
+
+Views
+-----
+
+``OPEN_DRIVERS=361 make REVISION=eco views-lef views-lib`` wrote the ECO's views (about 2 minutes); each
+Liberty log says ``TRIAL ONLY, 361 drivers without full parasitics``, the base's count.
+``make REVISION=eco views-copy ACCEPT_OPEN=1`` copied the LEF and the three Liberty files to ``views/eco``,
+replacing the release's, and the pending row of the ECO's rebuilt check is removed.
+
+Port timing of the Liberty against the block's own timing, compared as for the base (``route5.rst``) at the
+same seven ports, with an own OpenSTA session (not part of the flow) on the views' netlist, their SPEF of
+each corner and the ``func`` SDC with ``REVISION=eco`` and propagated clocks. For an input the figure is
+the setup requirement at the port (the period less the uncertainty, the slack and the port's arrival); for
+an output, the data arrival at the port from the launching edge at the SDC's 10 fF. The Liberty's figure is
+the larger of rise and fall, interpolated at 10 fF for outputs.
+
+================  ==============  ==============  ==============  ==============
+port              figure          ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+                                  Liberty / STA   Liberty / STA   Liberty / STA
+================  ==============  ==============  ==============  ==============
+acq_valid         setup           1.108 / 1.022   0.386 / 0.330   0.202 / 0.163
+disp_ready        setup           3.357 / 3.417   1.485 / 1.509   0.870 / 0.877
+ahb_haddr[3]      setup           5.502 / 5.773   2.605 / 2.739   1.492 / 1.574
+acq_ready         clk to out      4.287 / 4.901   2.340 / 2.675   1.507 / 1.723
+disp_valid        clk to out      5.354 / 6.014   3.009 / 3.378   1.947 / 2.185
+ahb_hreadyout     clk to out      3.716 / 4.083   2.046 / 2.246   1.307 / 1.434
+ahb_hrdata[3]     clk to out      4.221 / 4.615   2.264 / 2.475   1.426 / 1.560
+================  ==============  ==============  ==============  ==============
+
+The clock-to-output arcs are 0.13 to 0.66 ns shorter than the STA figures, the ``hclk`` input setup arc
+0.08 to 0.27 ns shorter, and the two ``clk`` input setup arcs lie within 0.086 ns of them. The same session
+without the SDC's derates and without its driving cell on the inputs, as the views are written, gives every
+setup figure of the Liberty to the picosecond and clock-to-output within 0.043 ns of it at every corner
+(``disp_valid`` at ss_100C_1v60: 5.311 against 5.354), so the difference is again the 5% derate and the
+``sky130_fd_sc_hd__buf_2`` on every input. Against the base's views, the moved display group's
+``disp_ready`` setup grows from 2.639 to 3.357 ns and ``disp_valid`` clock-to-output from 4.392 to 5.354 ns
+at ss_100C_1v60: the wires to the west end of the north edge. The seven paths pass no SRAM.
+
+Sign-off and checks
+-------------------
+
+``make eco-signoff SIGNOFF_JOBS=12`` (``signoff run signoff/gladstone_pme_eco.toml -j 12``, 12 min) on the
+working tree of 833f58b with the copied views gave SIGNOFF FAIL on record alone, since ``runs/signoff.csv``
+held the release ECO's figures (setup -2.949 ns, wirelength 2.674 m, 5,372 excepted endpoints).
+``signoff run signoff/gladstone_pme_eco.toml --only routing,slack,exceptions,constrained --record``
+renewed them, and the ECO's pending rows now give eco-5's figures. A second whole run, ``make eco-signoff
+SIGNOFF_JOBS=12`` on the same tree (12 min), then gave::
+
+    SIGNOFF OPEN gladstone_pme-eco (not signed off): 25 passed; open: routing, antenna, drc, lvs, slack,
+    clocks, electrical; not applicable: levels, faults
+
+Sign-off's figures on eco-5, beside the base's whole run on the same machine (``route5.rst``):
+
+===================================  ==============  ==============  ==========================
+figure                               base (route-5)  ECO (eco-5)     ECO of release 1.0
+===================================  ==============  ==============  ==========================
+router violations                    3,623           12,055          12,447
+cells added, resized, moved          \-              75, 69, 120     74, 68, 117
+nets rerouted (sign-off's count)     \-              4,705           not in its record
+setup WNS, func, ss_100C_1v60        -2.531 ns (43)  -2.531 ns (43)  -2.949 ns (51)
+hold WNS                             -0.003 ns (tt)  -0.006 ns (ff)  -0.016 ns (ff)
+clk port skew, ss_100C_1v60          0.515 ns        0.524 ns        0.503 ns
+clock-pin slew, tt_025C_1v80         174.54 ps       174.54 ps       170.71 ps
+antenna nets                         193             241             259
+DRC rules failing                    9 of 12         12 of 15        13 of 16
+LVS shorts, macro-edge faults        82, 4,805       101, 10,639     109, 18,395
+slew over 0.75 ns, ss_100C_1v60      3,392           3,379           3,586
+IR drop (estimate, SRAM typical)     7.85 mV         7.86 mV         \-
+===================================  ==============  ==============  ==========================
+
+Sign-off counts as rerouted every net whose wires differ from the base's, so a whole-database route gives
+4,705 against the 281 that the ECO changed. Frozen passes 6 of 6 (67 pin changes allowed by its
+``disp_*`` exception), equiv 6 of 6.
+
+``make REVISION=eco checks`` on eco-5: 0 failed. Scan shift passes through 5,876 flops in 8 chains on the
+views' netlist, the four-state run passes (3,043 samples on RTL and netlist), the mutant proofs pass, and
+the routed-stage check has no failure (utilization 45.3%, both edges in the order of ``pins_eco.txt``),
+with the base's two open items: 361 drivers without full parasitics, and clk insertion 3.674 ns at most
+(mean 3.068 ns) against 3.5.
+
+Outcome
 -------
 
-The ECO's views, its sign-off run and ``make REVISION=eco checks`` were not run on eco-5: the session
-ended first. The committed ECO views stay the release's, and the pending row of the ECO's rebuilt check
-stays. Each attempt's three rounds near the end take 20 minutes or more, and 13,136 violations are about
-the release ECO's count (12,447 in sign-off's count), so a whole-database route does not bring the ECO near
-the base's 3,772.
+The ECO revision, its committed views and its figures are now eco-5's, made from route-5. Routing and what
+follows from it stay open, as on the base; the ECO's whole-database route ends at 12,055 violations in
+sign-off's count against the base's 3,623, so the ECO cannot be signed off before the base's routing
+closes.

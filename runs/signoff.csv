@@ -29,13 +29,13 @@ gladstone_pme-eco,cell_area_um2,448893
 gladstone_pme-eco,core_area_um2,3.57683e+06
 gladstone_pme-eco,die_area_um2,3.61959e+06
 gladstone_pme-eco,die_aspect,1.62915
-gladstone_pme-eco,excepted_endpoints,5372
+gladstone_pme-eco,excepted_endpoints,5412
 gladstone_pme-eco,exceptions,8
-gladstone_pme-eco,hold_slack_ns,-0.016239
+gladstone_pme-eco,hold_slack_ns,-0.006208
 gladstone_pme-eco,max_delays_ns,53.333
 gladstone_pme-eco,period_ns,13.333
 gladstone_pme-eco,power_mw,182.233
-gladstone_pme-eco,setup_slack_ns,-2.94884
+gladstone_pme-eco,setup_slack_ns,-2.53109
 gladstone_pme-eco,synth_cells,30835
-gladstone_pme-eco,timed_endpoints,29822
-gladstone_pme-eco,wire_length_um,2.67358e+06
+gladstone_pme-eco,timed_endpoints,29842
+gladstone_pme-eco,wire_length_um,2.61291e+06
