@@ -139,6 +139,29 @@ the routed-stage check has no failure (utilization 45.3%, both edges in the orde
 with the base's two open items: 361 drivers without full parasitics, and clk insertion 3.674 ns at most
 (mean 3.068 ns) against 3.5.
 
+Held route on route-5
+---------------------
+
+``make eco ECO_ROUTE=held THREADS=14`` in a scratch worktree of 92da342, with copies of the base's and the
+ECO's build folders, routed the ECO's changed nets alone against every other net's wires held as special
+wires (``flow/held_route.py``, ``held_route.rst``), from 18:32 to 19:17 UTC: 557 nets over changed cells
+released, 838 routed in 21 rounds (22,755 to 8,631 on its own nets), eco-count PASS (264 cells, 0.61%). On
+the flow's extraction at ss_100C_1v60, against the ECO's budgets:
+
+==============  ================  ================
+port group      whole-database    held
+==============  ================  ================
+acq_inputs      +1.574 ns         +1.580 ns
+acq_ready       +4.573 ns         +4.513 ns
+disp_ready      +0.087 ns         -0.039 ns
+disp_outputs    +3.250 ns         +3.146 ns
+==============  ================  ================
+
+``signoff run signoff/gladstone_pme_eco.toml --only routing,slack`` on it counts 10,616 violations against
+the whole-database route's 12,055, with setup -2.531 ns and hold -0.008 ns at ff_n40C_1v95. As on route-3,
+the held route leaves fewer violations but misses the ``disp_ready`` budget (by 39 ps here, 4 ps on
+route-3), so ``make eco`` keeps the whole-database route. No other sign-off check was run on it.
+
 Outcome
 -------
 
