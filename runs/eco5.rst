@@ -162,6 +162,17 @@ the whole-database route's 12,055, with setup -2.531 ns and hold -0.008 ns at ff
 the held route leaves fewer violations but misses the ``disp_ready`` budget (by 39 ps here, 4 ps on
 route-3), so ``make eco`` keeps the whole-database route. No other sign-off check was run on it.
 
+The same held route after a repair margin of 0.8 ns instead of 0.5 (``flow/eco.tcl``'s ``repair_timing
+-setup_margin``, changed in the scratch worktree only, 19:27 to 20:10 UTC): 75 cells added, 70 resized, 66
+moved, 283 nets changed, ``disp_ready`` +0.528 ns after global route; 561 nets released and 844 routed in 21
+rounds (round 17 rerouted widely, 16,951, and round 20 ended at 8,418); eco-count PASS (266 cells, 0.61%).
+Routed, on the flow's extraction: acquisition inputs +1.560 ns, ``acq_ready`` +4.509 ns, ``disp_ready``
++0.118 ns and display outputs +3.143 ns, all within the ECO's budgets. ``signoff run
+signoff/gladstone_pme_eco.toml --only routing,slack`` counts 10,416 violations (12,055 for the
+whole-database route), setup -2.531 ns, hold -0.006 ns. This held ECO meets every budget with 1,639 fewer
+violations, but only its routing and slack have been checked: it is not yet the flow's ECO, and its views,
+whole sign-off and checks have not been run.
+
 Outcome
 -------
 
