@@ -66,8 +66,8 @@ it. The figures so far are listed below.
 These are sign-off's figures at the port registers of the base revision
 as the flow of dd4bb78 builds it (route-5), with the 5% derate. In release
 1.0 (route-3) they were 2.946, 1.652 and 1.075 ns on ``clk`` and 2.144,
-1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-5) keeps the base's
-tree; its means are 3.071, 1.730 and 1.116 ns on ``clk`` and 2.252, 1.270
+1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-6) keeps the base's
+tree; its means are 3.074, 1.731 and 1.117 ns on ``clk`` and 2.252, 1.269
 and 0.817 ns on ``hclk``, the ECO's own cells and wires moving them by at
 most 29 ps. Port budgets count from these means. On
 route-5 the ``clk`` arrivals at the 5,226 register clock pins run from
@@ -280,7 +280,8 @@ acquisition input, as the groups are spaced in the base.
 The ECO is built from the routed base by ``flow/eco.tcl``. It moves the
 display pins, moves the port buffer of each moved pin to the top row beside
 it, repairs only the paths of the moved ports, legalizes with every
-unchanged cell locked and reroutes the nets it touched. The ECO's sign-off
+unchanged cell locked and reroutes the nets it touched, each against every
+other net's wires held as they are. The ECO's sign-off
 configuration (``signoff/gladstone_pme_eco.toml``, run by ``make
 eco-signoff``) holds the ports, logic, clock tree, pins, pin order and
 outline of the base, apart from ``disp_*``, and ``make eco-count`` holds
@@ -435,9 +436,9 @@ committed under ``views/base`` and ``views/eco``, and sign-off's rebuilt
 check holds them to a fresh ``make views``. ``make views-copy`` copies
 them there from the build folder of the revision. GDS, netlist, SPEF and
 SDC views are built, never committed. ``views/base`` holds the views of
-route-5, and ``views/eco`` those of eco-5, the ECO database that ``make
-eco`` makes from route-5 (``runs/eco5.rst``); sign-off's rebuilt check
-passes on both.
+route-5, and ``views/eco`` those of eco-6, the ECO database that ``make
+eco`` makes from route-5 with its held route (``runs/eco5.rst``);
+sign-off's rebuilt check passes on both.
 
 For an early abstract, ``make views-lef views-verilog views-lib views-sdc
 FINAL_ODB=build/flow/3_place.odb PARASITICS=placement`` writes trial views
@@ -479,11 +480,12 @@ are on the earlier floorplan.
   0.63 ns shorter than the block's own timing with both
   (``runs/route5.rst``), so the top applies its own drivers and derates.
 * The ECO revision inherits the base's layout and its open items. Its
-  views and figures are eco-5's, made from route-5 (``runs/eco5.rst``):
-  every moved port within the ECO's budgets (``disp_ready`` +0.087 ns of
-  slack on the flow's extraction), 264 cells changed (0.61%), and 12,055
-  violations in sign-off's count after its whole-database route, against
-  the base's 3,623.
+  views and figures are eco-6's, made from route-5 (``runs/eco5.rst``):
+  every moved port within the ECO's budgets (``disp_ready`` +0.118 ns of
+  slack on the flow's extraction), 266 cells changed (0.61%), and 10,416
+  violations in sign-off's count after its held route, against the base's
+  3,623. Its hold misses by 5.6 ps at ff_n40C_1v95 on eight acquisition
+  inputs, where the base passes.
 * Four mutants survive sign-off's bench run, above the bars of 26 of 30
   and 14 of 20. Two of them are proved to change no output by
   ``make mutant-proofs``.

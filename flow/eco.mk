@@ -30,12 +30,13 @@ $(ECO_BUILD)/5_1_eco.odb $(ECO_BUILD)/5_1_eco.def $(ECO_BUILD)/5_1_eco_nets.txt 
 	grep -a "^eco:" $(ECO_BUILD)/logs/5_1_eco.log
 
 # detailed route
-# ECO_ROUTE=full (the default) routes the whole database again (flow/eco_route.tcl), each attempt in a session
-# of its own: an attempt that the router stops on a pin without access point exits with status 3 after
-# taking the wires off the nets named, and the next starts from 5_1_eco_retry, up to ECO_ROUTE_ATTEMPTS.
-# ECO_ROUTE=held routes the changed nets alone against every other net's wires held as they are
-# (flow/held_route.py, runs/held_route.rst).
-ECO_ROUTE ?= full
+# ECO_ROUTE=held (the default) routes the changed nets alone against every other net's wires held as they are
+# (flow/held_route.py, runs/held_route.rst). It left 10,416 violations in sign-off's count on route-5, against
+# 12,055 for ECO_ROUTE=full (runs/eco5.rst).
+# ECO_ROUTE=full routes the whole database again (flow/eco_route.tcl), each attempt in a session of its own:
+# an attempt that the router stops on a pin without access point exits with status 3 after taking the wires
+# off the nets named, and the next starts from 5_1_eco_retry, up to ECO_ROUTE_ATTEMPTS.
+ECO_ROUTE ?= held
 ECO_ROUTE_ITERATIONS ?= 20
 ECO_ROUTE_ATTEMPTS ?= 8
 ifeq ($(ECO_ROUTE),held)

@@ -166,10 +166,11 @@ foreach net [$block getNets] {
 puts "eco: repair scope [dict size [dict get $scope inst]] cells and [dict size [dict get $scope net]] nets"
 
 # Pin swaps and cloning connect cells to their side inputs' nets, which are dont_touch, and stop repair_timing
-# with ODB-0373. The margin: on eco-3, disp_ready lost 0.343 ns from global route (+0.255) to the routed
-# database (-0.088), so repair aims 0.5 ns above the budgets on placement parasitics.
+# with ODB-0373. The margin: the held route of route-5 took 0.44 ns from disp_ready between global route and
+# the routed database with 0.5 ns of margin (-0.039 ns routed), so repair aims 0.8 ns above the budgets on
+# placement parasitics (runs/eco5.rst).
 repair_design
-repair_timing -setup -setup_margin 0.5 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing -setup -setup_margin 0.8 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 foreach inst $held_insts { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 

@@ -543,6 +543,17 @@ The records below each row explain the runs that changed the flow.
      - 12,055 (sign-off; 13,136 in the router's round 8 of the third attempt)
      - 447,330
      - 45.3%
+   * - eco-6
+     - scratch (route-5, ``make eco ECO_ROUTE=held`` with a repair margin of 0.8 ns); taken into the main
+       checkout at defb4d1, where ``make eco`` reran ``5_1_eco`` byte-equal
+     - ECO final, views and whole sign-off; eco-count PASS (0.61%), ``make REVISION=eco checks`` 0 failed
+     - -2.531 (sign-off)
+     - -31.7 (sign-off)
+     - -0.006 (ff, sign-off)
+     - not measured
+     - 10,416 (sign-off)
+     - 447,330
+     - 45.3%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -669,3 +680,7 @@ from ``signoff run --only routing,slack,clocks``, and its router count after the
 (route-3: 5,493). Eco-4 is ``make eco`` on route-5 at 14 threads: every moved port met the ECO's budgets after global
 route (``disp_ready`` +0.398 ns), and its detailed route stopped twice on DRT-1231 and was stopped in its
 third run. Record: ``route5.rst``.
+
+Eco-5 is ``make eco`` on route-5 with the whole database routed again, and eco-6 the same ECO with a repair
+margin of 0.8 ns and the changed nets routed alone against every other wire held (``ECO_ROUTE=held``), the
+flow's ECO since. Record: ``eco5.rst``.

@@ -1,5 +1,5 @@
-Eco-5: the ECO on route-5, with its detailed route in sessions of its own
-=========================================================================
+Eco-5 and eco-6: the ECO on route-5
+===================================
 
 Flow change
 -----------
@@ -170,13 +170,82 @@ Routed, on the flow's extraction: acquisition inputs +1.560 ns, ``acq_ready`` +4
 +0.118 ns and display outputs +3.143 ns, all within the ECO's budgets. ``signoff run
 signoff/gladstone_pme_eco.toml --only routing,slack`` counts 10,416 violations (12,055 for the
 whole-database route), setup -2.531 ns, hold -0.006 ns. This held ECO meets every budget with 1,639 fewer
-violations, but only its routing and slack have been checked: it is not yet the flow's ECO, and its views,
-whole sign-off and checks have not been run.
+violations. Only its routing and slack were checked in the trial, and the next section takes it into
+the flow.
+
+Held route adopted (eco-6)
+--------------------------
+
+``flow/eco.tcl`` now repairs with a setup margin of 0.8 ns, and ``flow/eco.mk`` routes the ECO with
+``ECO_ROUTE=held`` unless told otherwise. The held trial above was made by exactly these flow files, so
+its database was copied into the main checkout's build folder at defb4d1 with these two changes, and
+``make eco THREADS=14`` reran ``5_1_eco`` alone (1 min): its database, DEF and net list came out byte-equal
+to the trial's, so the content stamps kept the trial's route and finish. The ECO made this way is eco-6.
+
+``OPEN_DRIVERS=361 make REVISION=eco views-lef views-lib`` (361 drivers without full parasitics, the
+base's count) and ``make REVISION=eco views-copy ACCEPT_OPEN=1`` put eco-6's LEF and Liberty in
+``views/eco``. The same own OpenSTA comparison as above, at the same seven ports on eco-6's views:
+
+================  ==============  ==============  ==============
+port              figure          ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+                                  Liberty / STA   Liberty / STA   Liberty / STA
+================  ==============  ==============  ==============  ==============
+acq_valid         setup           1.127 / 1.043   0.400 / 0.346   0.212 / 0.175
+disp_ready        setup           3.398 / 3.461   1.561 / 1.590   0.920 / 0.930
+ahb_haddr[3]      setup           5.607 / 5.884   2.657 / 2.793   1.525 / 1.609
+acq_ready         clk to out      4.326 / 4.943   2.359 / 2.696   1.516 / 1.734
+disp_valid        clk to out      5.606 / 6.274   3.156 / 3.529   2.052 / 2.295
+ahb_hreadyout     clk to out      3.726 / 4.093   2.051 / 2.250   1.310 / 1.436
+ahb_hrdata[3]     clk to out      4.233 / 4.626   2.269 / 2.480   1.428 / 1.561
+================  ==============  ==============  ==============  ==============
+
+Without the SDC's derates and input driver, every figure of the Liberty lies within 0.047 ns of the STA's
+at every corner. With them, the clock-to-output arcs are 0.13 to 0.67 ns shorter, the ``hclk`` input setup
+arc 0.08 to 0.28 ns shorter, and the two ``clk`` input setup arcs lie within 0.084 ns.
+
+``signoff run signoff/gladstone_pme_eco.toml --only routing,slack,exceptions,constrained --record -j 2``
+wrote eco-6's figures to ``runs/signoff.csv``. ``make eco-signoff SIGNOFF_JOBS=2`` (36 min) then gave::
+
+    SIGNOFF OPEN gladstone_pme-eco (not signed off): 25 passed; open: routing, antenna, drc, lvs, slack,
+    clocks, electrical; not applicable: levels, faults
+
+===================================  ==============  ==============  ==============
+figure                               base (route-5)  eco-5           eco-6
+===================================  ==============  ==============  ==============
+router violations                    3,623           12,055          10,416
+cells added, resized, moved          \-              75, 69, 120     75, 70, 121
+nets rerouted (sign-off's count)     \-              4,705           798
+setup WNS, func, ss_100C_1v60        -2.531 ns (43)  -2.531 ns (43)  -2.531 ns (43)
+hold WNS, ff_n40C_1v95               passes          -0.006 ns (8)   -0.006 ns (8)
+clk port skew, ss_100C_1v60          0.515 ns        0.524 ns        0.527 ns
+clock-pin slew, tt_025C_1v80         174.54 ps       174.54 ps       174.54 ps
+antenna nets                         193             241             220
+DRC rules failing                    9 of 12         12 of 15        11 of 14
+LVS shorts, macro-edge faults        82, 4,805       101, 10,639     69, 12,612
+slew over 0.75 ns, ss_100C_1v60      3,392           3,379           3,558
+capacitance over limit, ss           36              36              40
+===================================  ==============  ==============  ==============
+
+The base's hold miss is at tt_025C_1v80 (-0.003 ns, one scan link). The held route leaves the base's wires
+as they are, so sign-off counts 798 rerouted nets rather than 4,705, and the wires that it adds run round
+the held ones: more of them touch the macros' inner met1, and the ``disp_data[30]`` port buffer's input
+reaches a slew of 2.139 ns at ss_100C_1v60. Every ECO budget is still met on the flow's extraction
+(``disp_ready`` +0.118 ns).
+
+The ECO's hold misses are the acquisition inputs ``acq_data[42]`` to ``[47]`` into their ingest registers,
+by up to 5.6 ps at ff_n40C_1v95. Sign-off counts the port's arrival from the register that the port
+budgets refer to, on its early clock path (1.061 ns), and the capture register's clock on its late path
+(1.194 ns). The flow's own timing, with both corners in one session, gives these paths +0.126 ns, so a hold
+repair in the ECO would need a margin above that to see them. None was added.
+
+``make REVISION=eco checks`` on eco-6: 0 failed (scan shift through 5,876 flops in 8 chains on the views'
+netlist, the four-state run with 3,043 samples, the mutant proofs, and the routed-stage check with the
+base's two open items: 361 drivers without full parasitics, and clk insertion 3.676 ns at most, mean
+3.071 ns).
 
 Outcome
 -------
 
-The ECO revision, its committed views and its figures are now eco-5's, made from route-5. Routing and what
-follows from it stay open, as on the base; the ECO's whole-database route ends at 12,055 violations in
-sign-off's count against the base's 3,623, so the ECO cannot be signed off before the base's routing
-closes.
+The ECO revision, its committed views and its figures are now eco-6's: the held route on route-5, which
+meets every ECO budget with 10,416 violations in sign-off's count. Routing and what follows from it stay
+open, as on the base, and the ECO cannot be signed off before the base's routing closes.
