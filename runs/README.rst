@@ -554,6 +554,16 @@ The records below each row explain the runs that changed the flow.
      - 10,416 (sign-off)
      - 447,330
      - 45.3%
+   * - grt-34
+     - scratch (route-5's flow with inner channels of 140 and 188 um)
+     - global route
+     - -2.515 (flow SDC)
+     - -46.0 (flow SDC)
+     - -0.173 (fast)
+     - 9,106
+     - not run
+     - 450,560
+     - 44.3%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -684,3 +694,8 @@ third run. Record: ``route5.rst``.
 Eco-5 is ``make eco`` on route-5 with the whole database routed again, and eco-6 the same ECO with a repair
 margin of 0.8 ns and the changed nets routed alone against every other wire held (``ECO_ROUTE=held``), the
 flow's ECO since. Record: ``eco5.rst``.
+
+Grt-34 ran route-5's flow from the floorplan at 14 threads in a scratch worktree of defb4d1, with the two
+inner lane channels 140 and 188 um wide instead of 164 each, so that the east channel holds the five east
+slices. Its setup and hold figures are after global route with the flow's SDC on estimated parasitics.
+Record: ``route5.rst``.

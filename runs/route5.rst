@@ -279,13 +279,87 @@ tt_025C_1v80, port skew 0.515 ns, clock-pin slew 174.54 ps, IR drop 7.85 mV (0.4
 passes (22 of 22), since ``runs/signoff.csv`` holds route-5's figures. ``make checks`` after it: 0 failed
 (scan shift, the four-state run, the mutant proofs and the routed-stage check).
 
+Where route-5's violations lie
+------------------------------
+
+Sign-off's list of route-5's 3,623 routing violations (``signoff run --only routing`` on 4657e18's rebuild),
+counted by the macro column and channel that each lies in, from north to south:
+
+============  ========  ========  ========  ========  ========
+band          column 0  west      column 1  east      column 2
+                        channel             channel
+============  ========  ========  ========  ========  ========
+north strip   253       256       861       0         0
+macro row 2   163       339       1,046     57        0
+rows 1-2      1         0         223       32        0
+macro row 1   0         62        152       119       0
+rows 0-1      0         0         0         0         0
+macro row 0   0         0         59        0         0
+south         0         0         0         0         0
+============  ========  ========  ========  ========  ========
+
+Close to nine in ten (3,142) lie in the north-west half of the field: over bank 6 and the mask RAM, in
+the west channel beside them, and in the north strip west of the east channel. The north strip over
+column 2 holds the readout at 62 to 68% of the strip's area in every 200 um of its length, as dense as the
+rest of the strip (47 to 66%), and has none. Of the 6.3 mm of wire laid over bank 6, 3.9 mm belong to nets
+of slice 0's and slice 1's lanes whose cells placement put in the west channel, several of them running
+straight across the macro (683 um). The north strip over columns 0 and 1 holds the register bank, the mask
+unit, the scheduler and ingest. Of its 1,370 violations west of the east channel, 1,029 name a net of the
+mask counters or the register bank (``u_mask/u_count``, ``u_regs``, ``cfg_*``, ``cnt_*``).
+
+The routed wiring that runs east-west within the middle column's width, taken from route-5's final DEF,
+against the tracks of each channel:
+
+=======================  ==========  ==============  ==============
+channel over column 1    height      met1 used       met3 used
+=======================  ==========  ==============  ==============
+north strip              130.5 um    114 mm (43%)    96 mm (74%)
+pin channel rows 1-2     32.0 um     53 mm (82%)     22 mm (67%)
+pin channel rows 0-1     52.7 um     67 mm (63%)     41 mm (77%)
+south channel            25.9 um     23 mm (44%)     9 mm (35%)
+=======================  ==========  ==============  ==============
+
+The pin channel between rows 0 and 1 carries as much per track and has no violation, so the load of a
+channel alone does not decide where they fall. Only 199 nets of the routed database have pins on both
+sides of the middle column, since repair buffers split the long ones.
+
+A wider east channel (grt-34)
+-----------------------------
+
+Route-5's placement leaves 334 to 376 cells of each east slice (0 to 3 and 6) in the west channel, among
+them their broadcast registers, whose outputs then cross the middle column to the lanes. Grt-34 gave the
+east channel the room for them: the inner channels 140 and 188 um wide instead of 164 each
+(``column_channels`` 20, 140, 188, 20), the middle column 24 um further west, and everything else route-5's
+flow, from the floorplan at 14 threads in a scratch worktree of defb4d1.
+
+=======================================  ==========  ==========
+                                         route-5     grt-34
+=======================================  ==========  ==========
+cells of slices 0 to 3 in the west       334 to 362  198 to 221
+setup WNS after the tree                 -0.161 ns   -1.535 ns
+slew violations after the tree           86          140
+overflow                                 5,243       9,106
+over bank 6 / bank 3                     2,164 /     3,421 /
+                                         1,079       2,128
+over the mask RAM                        307         833
+wirelength at global route               3.22 m      3.43 m
+setup WNS after global route             -1.670 ns   -2.515 ns
+hold WNS after global route (fast)       +0.001 ns   -0.173 ns
+=======================================  ==========  ==========
+
+The overflow over each macro adds up the congestion report's gcells there (the report's gcells add up to
+5,156 units on route-5 and 8,981 on grt-34). The east slices kept more of their cells, but the overflow over the middle column's
+banks and the mask RAM grew, and the wires grew by a sixteenth. Grt-34 is dropped.
+
 Outcome
 -------
 
 The scan order of grt-29 goes into the flow (``flow/scan.tcl``, ``flow/place.tcl``), and route-5 replaces
-route-3 as the base database, with its views committed. The ECO revision stays the release's until its
-route is rerun in a session of its own. Holding the slices to their channels is dropped: with 20 lanes east of the
+route-3 as the base database, with its views committed, and the ECO made from it is eco-6
+(``eco5.rst``). Holding the slices to their channels is dropped: with 20 lanes east of the
 middle column and 12 west of it, the east channel cannot hold them all, and placement balances the two
 channels by putting part of every east slice in the west one. The overflow of route-5 (5,243 units) still
 stops routing from closing, and what remains follows from the crossing wiring over the middle column
-(``grt_trials.rst``).
+(``grt_trials.rst``). A wider east channel (grt-34) keeps more of the east slices there but lays
+more wiring over the middle column's banks. Close to nine in ten of route-5's violations lie in the north-west
+half of the field, where the north strip holds the register bank, the mask unit, the scheduler and ingest.
