@@ -66,8 +66,8 @@ it. The figures so far are listed below.
 These are sign-off's figures at the port registers of the base revision
 as the flow of dd4bb78 builds it (route-5), with the 5% derate. In release
 1.0 (route-3) they were 2.946, 1.652 and 1.075 ns on ``clk`` and 2.144,
-1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-6) keeps the base's
-tree; its means are 3.074, 1.731 and 1.117 ns on ``clk`` and 2.252, 1.269
+1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-7) keeps the base's
+tree; its means are 3.075, 1.731 and 1.117 ns on ``clk`` and 2.253, 1.270
 and 0.817 ns on ``hclk``, the ECO's own cells and wires moving them by at
 most 29 ps. Port budgets count from these means. On
 route-5 the ``clk`` arrivals at the 5,226 register clock pins run from
@@ -279,7 +279,9 @@ acquisition input, as the groups are spaced in the base.
 
 The ECO is built from the routed base by ``flow/eco.tcl``. It moves the
 display pins, moves the port buffer of each moved pin to the top row beside
-it, repairs only the paths of the moved ports, legalizes with every
+it, repairs only the paths of the moved ports, puts a delay cell after
+each clk input with less than 0.2 ns of hold at the fast corner in the
+flow's timing, legalizes with every
 unchanged cell locked and reroutes the nets it touched, each against every
 other net's wires held as they are. The ECO's sign-off
 configuration (``signoff/gladstone_pme_eco.toml``, run by ``make
@@ -436,7 +438,7 @@ committed under ``views/base`` and ``views/eco``, and sign-off's rebuilt
 check holds them to a fresh ``make views``. ``make views-copy`` copies
 them there from the build folder of the revision. GDS, netlist, SPEF and
 SDC views are built, never committed. ``views/base`` holds the views of
-route-5, and ``views/eco`` those of eco-6, the ECO database that ``make
+route-5, and ``views/eco`` those of eco-7, the ECO database that ``make
 eco`` makes from route-5 with its held route (``runs/eco5.rst``);
 sign-off's rebuilt check passes on both.
 
@@ -480,12 +482,11 @@ are on the earlier floorplan.
   0.63 ns shorter than the block's own timing with both
   (``runs/route5.rst``), so the top applies its own drivers and derates.
 * The ECO revision inherits the base's layout and its open items. Its
-  views and figures are eco-6's, made from route-5 (``runs/eco5.rst``):
-  every moved port within the ECO's budgets (``disp_ready`` +0.118 ns of
-  slack on the flow's extraction), 266 cells changed (0.61%), and 10,416
-  violations in sign-off's count after its held route, against the base's
-  3,623. Its hold misses by 5.6 ps at ff_n40C_1v95 on eight acquisition
-  inputs, where the base passes.
+  views and figures are eco-7's, made from route-5 (``runs/eco5.rst``):
+  every moved port within the ECO's budgets (``disp_ready`` +0.237 ns of
+  slack on the flow's extraction), hold passing at every corner, 306 cells
+  changed (0.70%), and 10,388 violations in sign-off's count after its
+  held route, against the base's 3,623.
 * Four mutants survive sign-off's bench run, above the bars of 26 of 30
   and 14 of 20. Two of them are proved to change no output by
   ``make mutant-proofs``.

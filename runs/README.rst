@@ -564,6 +564,16 @@ The records below each row explain the runs that changed the flow.
      - not run
      - 450,560
      - 44.3%
+   * - eco-7
+     - main checkout (eco-6 with a delay cell after each clk input below 0.2 ns of hold)
+     - ECO final, views and whole sign-off; eco-count PASS (0.70%), ``make REVISION=eco checks`` 0 failed
+     - -2.531 (sign-off)
+     - -31.7 (sign-off)
+     - +0.008 (ff, sign-off)
+     - not measured
+     - 10,388 (sign-off)
+     - 447,729
+     - 45.3%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -693,7 +703,8 @@ third run. Record: ``route5.rst``.
 
 Eco-5 is ``make eco`` on route-5 with the whole database routed again, and eco-6 the same ECO with a repair
 margin of 0.8 ns and the changed nets routed alone against every other wire held (``ECO_ROUTE=held``), the
-flow's ECO since. Record: ``eco5.rst``.
+flow's ECO since. Eco-7 adds a delay cell after each clk input with an ECO budget that has less than
+0.2 ns of hold at the fast corner in the flow's timing. Record: ``eco5.rst``.
 
 Grt-34 ran route-5's flow from the floorplan at 14 threads in a scratch worktree of defb4d1, with the two
 inner lane channels 140 and 188 um wide instead of 164 each, so that the east channel holds the five east

@@ -1,5 +1,5 @@
-Eco-5 and eco-6: the ECO on route-5
-===================================
+Eco-5 to eco-7: the ECO on route-5
+==================================
 
 Flow change
 -----------
@@ -236,16 +236,80 @@ The ECO's hold misses are the acquisition inputs ``acq_data[42]`` to ``[47]`` in
 by up to 5.6 ps at ff_n40C_1v95. Sign-off counts the port's arrival from the register that the port
 budgets refer to, on its early clock path (1.061 ns), and the capture register's clock on its late path
 (1.194 ns). The flow's own timing, with both corners in one session, gives these paths +0.126 ns, so a hold
-repair in the ECO would need a margin above that to see them. None was added.
+repair in the ECO needs a margin above that to see them (eco-7 below).
 
 ``make REVISION=eco checks`` on eco-6: 0 failed (scan shift through 5,876 flops in 8 chains on the views'
 netlist, the four-state run with 3,043 samples, the mutant proofs, and the routed-stage check with the
 base's two open items: 361 drivers without full parasitics, and clk insertion 3.676 ns at most, mean
 3.071 ns).
 
+Hold at the acquisition inputs (eco-7)
+--------------------------------------
+
+``flow/eco.tcl`` now gives every clk input with an ECO budget (``acq_valid``, ``acq_last``, ``acq_data``,
+``disp_ready``) whose hold slack at the fast corner is below 0.2 ns in its own timing a
+``sky130_fd_sc_hd__dlygate4sd3_1`` after the port buffer, ahead of all its loads. ``repair_timing -hold``
+could not be held to these paths: with a margin of 0.2 ns it took 846 endpoints across the design and
+stopped on a dont_touch net::
+
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_readout/disp_data\[43\]_reg/Q'.
+
+``flow/eco_ports.tcl`` reports the worst hold path of those inputs at the fast corner with the port slacks.
+``make eco THREADS=14`` in the main checkout (22:06 to 22:51 UTC) delayed 40 inputs: 115 cells added, 70
+resized, 66 moved, 363 nets rerouted, eco-count PASS (306 cells, 0.70%). The held route released 644 nets
+and routed 1,007 in 21 rounds (28,422 to 8,486; round 17 rerouted widely, 18,241, as in eco-6).
+
+==============  ==============  ==============  ==============
+port group      eco-6 routed    eco-7 global    eco-7 routed
+==============  ==============  ==============  ==============
+acq_inputs      +1.560 ns       +1.653 ns       +1.360 ns
+acq_ready       +4.509 ns       +4.631 ns       +4.538 ns
+disp_ready      +0.118 ns       +0.571 ns       +0.237 ns
+disp_outputs    +3.143 ns       +3.678 ns       +3.043 ns
+clk hold, fast  +0.126 ns       +0.344 ns       +0.329 ns
+==============  ==============  ==============  ==============
+
+The figures are the flow's, at ss_100C_1v60 for setup against the ECO's budgets and at the fast corner
+for hold; eco-6's hold figure comes from an own OpenSTA session with the flow's corners on eco-6's final
+database and extraction. The same port comparison on eco-7's views puts every Liberty figure within 0.045 ns of the STA's
+without the SDC's derates and driver; with them, the clock-to-output arcs are 0.13 to 0.67 ns shorter, the
+``hclk`` input setup arc 0.08 to 0.28 ns shorter, and the two ``clk`` input setup arcs within 0.086 ns
+(``acq_valid`` 1.112 against 1.026 ns and ``disp_ready`` 3.281 against 3.338 ns at ss_100C_1v60).
+
+``signoff run signoff/gladstone_pme_eco.toml --only routing,slack,exceptions,constrained --record -j 12``
+failed slack on the pending row of the ECO's hold, since nothing failed under it any more::
+
+    fail pending/hold/*: nothing fails under the pending row gladstone_pme-eco:slack:hold/*: remove the row
+
+With the row removed, ``make eco-signoff SIGNOFF_JOBS=12`` (16 min) gave SIGNOFF OPEN with 25 checks
+passing, and the same seven open as before: routing, antenna, drc, lvs, slack (setup alone), clocks and
+electrical.
+
+===================================  ==============  ==============  ==============
+figure                               base (route-5)  eco-6           eco-7
+===================================  ==============  ==============  ==============
+router violations                    3,623           10,416          10,388
+cells added, resized, moved          \-              75, 70, 121     115, 70, 121
+nets rerouted (sign-off's count)     \-              798             965
+setup WNS, func, ss_100C_1v60        -2.531 ns (43)  -2.531 ns (43)  -2.531 ns (43)
+hold WNS                             -0.003 ns (tt)  -0.006 ns (ff)  +0.008 ns (ff)
+clk port skew, ss_100C_1v60          0.515 ns        0.527 ns        0.527 ns
+antenna nets                         193             220             215
+DRC rules failing                    9 of 12         11 of 14        10 of 13
+LVS shorts, macro-edge faults        82, 4,805       69, 12,612      71, 12,573
+slew over 0.75 ns, ss_100C_1v60      3,392           3,558           3,563
+capacitance over limit, ss           36              40              40
+===================================  ==============  ==============  ==============
+
+Hold now passes at every corner of the ECO; its worst path is a scan link of the register bank's snapshot
+into the mask counters, +0.008 ns at ff_n40C_1v95. ``make REVISION=eco checks`` on eco-7: 0 failed (scan
+shift through 5,876 flops in 8 chains, the four-state run, the mutant proofs, and the routed-stage check
+with the base's two open items: 361 drivers without full parasitics, and clk insertion 3.676 ns at most).
+
 Outcome
 -------
 
-The ECO revision, its committed views and its figures are now eco-6's: the held route on route-5, which
-meets every ECO budget with 10,416 violations in sign-off's count. Routing and what follows from it stay
-open, as on the base, and the ECO cannot be signed off before the base's routing closes.
+The ECO revision, its committed views and its figures are now eco-7's: the held route on route-5 with the
+clk inputs delayed for hold, which meets every ECO budget and passes hold at every corner, with 10,388
+violations in sign-off's count. Routing and what follows from it stay open, as on the base, and the ECO
+cannot be signed off before the base's routing closes.
