@@ -255,7 +255,7 @@ stopped on a dont_touch net::
     [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_readout/disp_data\[43\]_reg/Q'.
 
 ``flow/eco_ports.tcl`` reports the worst hold path of those inputs at the fast corner with the port slacks.
-``make eco THREADS=14`` in the main checkout (22:06 to 22:51 UTC) delayed 40 inputs: 115 cells added, 70
+``make eco THREADS=14`` in the main checkout, on the flow committed as e76f50c (22:06 to 22:51 UTC), delayed 40 inputs: 115 cells added, 70
 resized, 66 moved, 363 nets rerouted, eco-count PASS (306 cells, 0.70%). The held route released 644 nets
 and routed 1,007 in 21 rounds (28,422 to 8,486; round 17 rerouted widely, 18,241, as in eco-6).
 
