@@ -66,8 +66,8 @@ it. The figures so far are listed below.
 These are sign-off's figures at the port registers of the base revision
 as the flow of dd4bb78 builds it (route-5), with the 5% derate. In release
 1.0 (route-3) they were 2.946, 1.652 and 1.075 ns on ``clk`` and 2.144,
-1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-7) keeps the base's
-tree; its means are 3.075, 1.731 and 1.117 ns on ``clk`` and 2.253, 1.270
+1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-8) keeps the base's
+tree; its means are 3.073, 1.730 and 1.116 ns on ``clk`` and 2.250, 1.268
 and 0.817 ns on ``hclk``, the ECO's own cells and wires moving them by at
 most 29 ps. Port budgets count from these means. On
 route-5 the ``clk`` arrivals at the 5,226 register clock pins run from
@@ -277,7 +277,8 @@ pin is snapped to the nearest track of its layer.
 ECO the display group keeps its own bit order and ends 23 um west of the
 acquisition input, as the groups are spaced in the base.
 
-The ECO is built from the routed base by ``flow/eco.tcl``. It moves the
+The ECO is built from the routed base by ``flow/eco.tcl``. It sizes up the
+cells of the base's worst setup paths on the base's extraction, moves the
 display pins, moves the port buffer of each moved pin to the top row beside
 it, repairs only the paths of the moved ports, puts a delay cell after
 each clk input with less than 0.2 ns of hold at the fast corner in the
@@ -438,7 +439,7 @@ committed under ``views/base`` and ``views/eco``, and sign-off's rebuilt
 check holds them to a fresh ``make views``. ``make views-copy`` copies
 them there from the build folder of the revision. GDS, netlist, SPEF and
 SDC views are built, never committed. ``views/base`` holds the views of
-route-5, and ``views/eco`` those of eco-7, the ECO database that ``make
+route-5, and ``views/eco`` those of eco-8, the ECO database that ``make
 eco`` makes from route-5 with its held route (``runs/eco5.rst``);
 sign-off's rebuilt check passes on both.
 
@@ -482,11 +483,12 @@ are on the earlier floorplan.
   0.63 ns shorter than the block's own timing with both
   (``runs/route5.rst``), so the top applies its own drivers and derates.
 * The ECO revision inherits the base's layout and its open items. Its
-  views and figures are eco-7's, made from route-5 (``runs/eco5.rst``):
-  every moved port within the ECO's budgets (``disp_ready`` +0.237 ns of
-  slack on the flow's extraction), hold passing at every corner, 306 cells
-  changed (0.70%), and 10,388 violations in sign-off's count after its
-  held route, against the base's 3,623.
+  views and figures are eco-8's, made from route-5 (``runs/eco5.rst``):
+  every moved port within the ECO's budgets (``disp_ready`` +0.239 ns of
+  slack on the flow's extraction), hold passing at every corner, setup
+  -1.839 ns on the base's paths after sizing, 394 cells changed (0.91%),
+  and 10,538 violations in sign-off's count after its held route, against
+  the base's 3,623.
 * Four mutants survive sign-off's bench run, above the bars of 26 of 30
   and 14 of 20. Two of them are proved to change no output by
   ``make mutant-proofs``.

@@ -28,6 +28,7 @@ report_port_slacks base
 remove_fillers
 set base_state [instance_state $block]
 
+
 # pins that the ECO's pin file places elsewhere
 proc track_position {layer axis value} {
   set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
@@ -90,6 +91,35 @@ puts "eco: [llength $moved_pins] pins moved"
 if {![grt::have_routes]} { error "eco: no global routes in the base database" }
 set incremental {-allow_congestion -congestion_iterations 0}
 global_route -start_incremental {*}$incremental
+
+# internal setup on the base's extraction
+# The base's worst paths (slice 1's sweep factor into lane 2) fail on its routed wires, so their cells are
+# sized up here, while the base's parasitics are still annotated. Sizing alone adds no net to route through
+# the congested field.
+set internal {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.2 -group_path_count 1000 \
+                -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm ne "NULL"} { dict set internal [[$iterm getInst] getName] 1 }
+  }
+}
+set sizing_held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} continue
+  set master [$inst getMaster]
+  if {[dict exists $internal [$inst getName]] && ![$master isBlock] && ![$master isSequential]} continue
+  $inst setDoNotTouch 1
+  lappend sizing_held $inst
+}
+puts "eco: internal sizing scope [dict size $internal] cells"
+repair_timing -setup -setup_margin 0.2 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+foreach inst $sizing_held { $inst setDoNotTouch 0 }
+set worst 1e9
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
+  set worst [expr {min($worst, [get_property $path slack])}]
+}
+puts [format "eco: sized    internal      slack %7.3f ns" $worst]
 
 # port buffers
 # The buffer that the flow put at each port goes to the top row beside its moved pin, so that the long wire

@@ -574,6 +574,17 @@ The records below each row explain the runs that changed the flow.
      - 10,388 (sign-off)
      - 447,729
      - 45.3%
+   * - eco-8
+     - scratch (eco-7 with the base's worst paths sized up first); taken into the main checkout, where
+       ``make eco`` reran ``5_1_eco`` byte-equal
+     - ECO final, views and whole sign-off; eco-count PASS (0.91%), ``make REVISION=eco checks`` 0 failed
+     - -1.839 (sign-off)
+     - -18.3 (sign-off)
+     - +0.007 (ff, sign-off)
+     - not measured
+     - 10,538 (sign-off)
+     - 448,061
+     - 45.3%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -704,7 +715,8 @@ third run. Record: ``route5.rst``.
 Eco-5 is ``make eco`` on route-5 with the whole database routed again, and eco-6 the same ECO with a repair
 margin of 0.8 ns and the changed nets routed alone against every other wire held (``ECO_ROUTE=held``), the
 flow's ECO since. Eco-7 adds a delay cell after each clk input with an ECO budget that has less than
-0.2 ns of hold at the fast corner in the flow's timing. Record: ``eco5.rst``.
+0.2 ns of hold at the fast corner in the flow's timing, and eco-8 sizes up the cells of the base's worst
+setup paths on the base's extraction before anything else. Record: ``eco5.rst``.
 
 Grt-34 ran route-5's flow from the floorplan at 14 threads in a scratch worktree of defb4d1, with the two
 inner lane channels 140 and 188 um wide instead of 164 each, so that the east channel holds the five east

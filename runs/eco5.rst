@@ -1,4 +1,4 @@
-Eco-5 to eco-7: the ECO on route-5
+Eco-5 to eco-8: the ECO on route-5
 ==================================
 
 Flow change
@@ -306,10 +306,74 @@ into the mask counters, +0.008 ns at ff_n40C_1v95. ``make REVISION=eco checks`` 
 shift through 5,876 flops in 8 chains, the four-state run, the mutant proofs, and the routed-stage check
 with the base's two open items: 361 drivers without full parasitics, and clk insertion 3.676 ns at most).
 
+Sizing the base's worst paths (eco-8)
+-------------------------------------
+
+Every ECO so far kept the base's worst setup path (slice 1's sweep factor into lane 2, -2.531 ns in
+sign-off), which fails on the base's routed wires. ``flow/eco.tcl`` now sizes up the cells of every path
+with less than 0.2 ns of setup at the slow corner first, while the base's extraction is still annotated,
+by sizing alone, so that no net is added to the congested field. The worst path of eco-7 shows why buffers
+were left out as well as where the time goes: an ``a2111oi_0`` driving 11.9 fF with a slew of 1.66 ns, and
+a ``buf_4`` driving 309 fF into ``result[2]_reg``.
+
+The change ran first in a scratch worktree of 9378bdc at 14 threads (23:41 to 00:25 UTC), and its
+database was then copied into the main checkout, where ``make eco THREADS=14`` reran ``5_1_eco`` byte-equal
+with the flow committed here. Sizing took 336 cells into its scope and the base's worst slack at the slow
+corner from -2.452 to -0.697 ns on the base's extraction (``repair_timing``: 82 cells sized up). In all,
+115 cells added, 121 resized, 66 moved and 500 nets rerouted, eco-count PASS (394 cells, 0.91%). The held
+route released 813 nets and routed 1,318 in 21 rounds (29,727 to 8,692).
+
+==============  ==============  ==============
+port group      eco-7 routed    eco-8 routed
+==============  ==============  ==============
+acq_inputs      +1.360 ns       +1.366 ns
+acq_ready       +4.538 ns       +4.538 ns
+disp_ready      +0.237 ns       +0.239 ns
+disp_outputs    +3.043 ns       +2.982 ns
+clk hold, fast  +0.329 ns       +0.328 ns
+==============  ==============  ==============
+
+The finish stage gives -1.601 ns of setup at the slow corner on the flow's extraction, against -2.452 ns
+on eco-7: the rerouted nets of the sized cells give back more than half of what sizing gained. The port
+comparison on eco-8's views puts every Liberty figure within 0.046 ns of the STA's without the SDC's
+derates and driver; with them, the clock-to-output arcs are 0.13 to 0.67 ns shorter, the ``hclk`` input
+setup arc 0.09 to 0.28 ns shorter, and the two ``clk`` input setup arcs within 0.085 ns.
+
+``signoff run signoff/gladstone_pme_eco.toml --only routing,slack,exceptions,constrained --record -j 12``
+renewed the ECO's figures in ``runs/signoff.csv``, and ``make eco-signoff SIGNOFF_JOBS=12`` (15 min)
+gave::
+
+    SIGNOFF OPEN gladstone_pme-eco (not signed off): 25 passed; open: routing, antenna, drc, lvs, slack,
+    clocks, electrical; not applicable: levels, faults
+
+===================================  ==============  ==============  ==============
+figure                               base (route-5)  eco-7           eco-8
+===================================  ==============  ==============  ==============
+router violations                    3,623           10,388          10,538
+cells added, resized, moved          \-              115, 70, 121    115, 121, 158
+nets rerouted (sign-off's count)     \-              965             1,260
+setup WNS, func, ss_100C_1v60        -2.531 ns (43)  -2.531 ns (43)  -1.839 ns (29)
+setup TNS, func, ss_100C_1v60        -31.7 ns        -31.7 ns        -18.3 ns
+hold WNS                             -0.003 ns (tt)  +0.008 ns (ff)  +0.007 ns (ff)
+clk port skew, ss_100C_1v60          0.515 ns        0.527 ns        0.525 ns
+antenna nets                         193             215             219
+DRC rules failing                    9 of 12         10 of 13        9 of 12
+LVS shorts, macro-edge faults        82, 4,805       71, 12,573      85, 12,728
+slew over 0.75 ns, ss_100C_1v60      3,392           3,563           3,533
+capacitance over limit, ss           36              40              39
+===================================  ==============  ==============  ==============
+
+The worst path is now ``sweep_decay[6]_reg`` into ``result[6]_reg`` of the same lane. Setup still fails on 29
+endpoints of lane 2 of slice 1, the routing count rose by 150 against eco-7 and the LVS shorts by 14, and hold
+passes at every corner. ``make REVISION=eco checks`` on eco-8: 0 failed (scan shift through 5,876 flops in 8
+chains, the four-state run, the mutant proofs, and the routed-stage check with the base's two open items: 361
+drivers without full parasitics, and clk insertion 3.676 ns at most).
+
 Outcome
 -------
 
-The ECO revision, its committed views and its figures are now eco-7's: the held route on route-5 with the
-clk inputs delayed for hold, which meets every ECO budget and passes hold at every corner, with 10,388
-violations in sign-off's count. Routing and what follows from it stay open, as on the base, and the ECO
-cannot be signed off before the base's routing closes.
+The ECO revision, its committed views and its figures are now eco-8's: the held route on route-5, the clk
+inputs delayed for hold, and the base's worst paths sized up, which meets every ECO budget and passes hold
+at every corner, with setup at -1.839 ns and 10,538 violations in sign-off's count. Routing and what
+follows from it stay open, as on the base, and the ECO cannot be signed off before the base's routing
+closes.

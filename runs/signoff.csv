@@ -31,11 +31,11 @@ gladstone_pme-eco,die_area_um2,3.61959e+06
 gladstone_pme-eco,die_aspect,1.62915
 gladstone_pme-eco,excepted_endpoints,5412
 gladstone_pme-eco,exceptions,8
-gladstone_pme-eco,hold_slack_ns,0.008071
+gladstone_pme-eco,hold_slack_ns,0.007418
 gladstone_pme-eco,max_delays_ns,53.333
 gladstone_pme-eco,period_ns,13.333
 gladstone_pme-eco,power_mw,182.233
-gladstone_pme-eco,setup_slack_ns,-2.53098
+gladstone_pme-eco,setup_slack_ns,-1.83862
 gladstone_pme-eco,synth_cells,30835
 gladstone_pme-eco,timed_endpoints,29842
-gladstone_pme-eco,wire_length_um,2.63565e+06
+gladstone_pme-eco,wire_length_um,2.63528e+06
