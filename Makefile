@@ -5,12 +5,10 @@ THREADS   ?= 8
 # violations after round 8, and route-3's round 9 took 30 minutes for 13% fewer, so a build stops after
 # round 8 unless told otherwise.
 ROUTE_ITERATIONS ?= 8
-# The database that the finish stage starts from. The route-repair stage (5_2_repair) has not completed on any
-# routed database: a detailed route of the whole database stopped on DRT-1010 in region after region
-# (runs/route3.rst), and the held route of the changed nets alone, which it uses since, has not been run to its
-# end (runs/held_route.rst). Until it completes, the finish stage starts from the detailed route;
-# FINISH_FROM=5_2_repair puts the stage back in the build.
-FINISH_FROM ?= 5_route
+# The database that the finish stage starts from: the route-repair stage (5_2_repair), which fixes a few clock
+# leaves, sizes the worst paths and adds hold cells on the routed database, then routes the changed nets alone
+# against every other net's wires (runs/route_repair.rst). FINISH_FROM=5_route leaves it out.
+FINISH_FROM ?= 5_2_repair
 BUILD     := build/flow
 
 PYTHON    ?= python3
@@ -144,7 +142,7 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/5_route
 
 # repair on the routed database: sizing and hold buffers on extracted parasitics, the changed nets routed again
 $(BUILD)/stamps/5_2_repair_grt: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/route_repair.tcl $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/route_repair.tcl flow/repair.tcl $(BUILD)/5_route.odb $(BUILD)/5_route.spef \
 	  $(SDC_ALL)
 
 $(BUILD)/5_2_repair_grt.odb $(BUILD)/5_2_repair_grt.def $(BUILD)/5_2_repair_nets.txt &: $(BUILD)/stamps/5_2_repair_grt

@@ -22,7 +22,7 @@ else
 # pins, repair and global reroute on the base's routed database, in the ECO's own session (flow/eco.tcl),
 # which ends at the checkpoint 5_1_eco with the list of changed nets
 $(ECO_BUILD)/stamps/5_1_eco: $(BUILD)/6_final.odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/eco.tcl flow/eco_ports.tcl $(BUILD)/6_final.odb \
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/eco.tcl flow/eco_ports.tcl flow/repair.tcl $(BUILD)/6_final.odb \
 	  $(BUILD)/6_final.spef $(ECO_PIN_FILE) $(SDC_ALL) constraints/interfaces_eco.sdc
 
 $(ECO_BUILD)/5_1_eco.odb $(ECO_BUILD)/5_1_eco.def $(ECO_BUILD)/5_1_eco_nets.txt &: $(ECO_BUILD)/stamps/5_1_eco
@@ -41,7 +41,7 @@ ECO_ROUTE_ITERATIONS ?= 20
 ECO_ROUTE_ATTEMPTS ?= 8
 ifeq ($(ECO_ROUTE),held)
 $(ECO_BUILD)/stamps/5_route: $(ECO_BUILD)/5_1_eco.odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/held_route.py flow/held_finish.tcl flow/eco_ports.tcl \
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/held_route.py flow/held_finish.tcl flow/eco_ports.tcl flow/repair.tcl \
 	  $(ECO_BUILD)/5_1_eco.odb $(ECO_BUILD)/5_1_eco.def $(ECO_BUILD)/5_1_eco_nets.txt $(SDC_ALL) \
 	  constraints/interfaces_eco.sdc rounds=$(ECO_ROUTE_ITERATIONS) held
 
@@ -56,7 +56,7 @@ $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/stamps/5_route
 	cat $(ECO_BUILD)/reports/5_route_summary.txt
 else
 $(ECO_BUILD)/stamps/5_route: $(ECO_BUILD)/5_1_eco.odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/eco_route.tcl flow/eco_ports.tcl $(ECO_BUILD)/5_1_eco.odb \
+	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/eco_route.tcl flow/eco_ports.tcl flow/repair.tcl $(ECO_BUILD)/5_1_eco.odb \
 	  $(SDC_ALL) constraints/interfaces_eco.sdc rounds=$(ROUTE_ITERATIONS) full
 
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/stamps/5_route
@@ -83,7 +83,7 @@ $(ECO_BUILD)/stamps/6_final: $(ECO_BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/finish.tcl $(ECO_BUILD)/5_route.odb $(SDC_ALL) constraints/interfaces_eco.sdc
 
 $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v &: $(ECO_BUILD)/stamps/6_final
-	$(call eco_run,6_final,BUILD=$(ECO_BUILD) REVISION=eco $(OPENROAD) flow/finish.tcl)
+	$(call eco_run,6_final,BUILD=$(ECO_BUILD) REVISION=eco FINISH_FROM=5_route $(OPENROAD) flow/finish.tcl)
 	cat $(ECO_BUILD)/reports/6_final_summary.txt
 
 $(ECO_KLAYOUT_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(SRAM_LEF)

@@ -94,27 +94,8 @@ global_route -start_incremental {*}$incremental
 
 # internal setup on the base's extraction
 # The base's worst paths (slice 1's sweep factor into lane 2) fail on its routed wires, so their cells are
-# sized up here, while the base's parasitics are still annotated. Sizing alone adds no net to route through
-# the congested field.
-set internal {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.2 -group_path_count 1000 \
-                -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set iterm [sta::sta_to_db_pin [get_property $point pin]]
-    if {$iterm ne "NULL"} { dict set internal [[$iterm getInst] getName] 1 }
-  }
-}
-set sizing_held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} continue
-  set master [$inst getMaster]
-  if {[dict exists $internal [$inst getName]] && ![$master isBlock] && ![$master isSequential]} continue
-  $inst setDoNotTouch 1
-  lappend sizing_held $inst
-}
-puts "eco: internal sizing scope [dict size $internal] cells"
-repair_timing -setup -setup_margin 0.2 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-foreach inst $sizing_held { $inst setDoNotTouch 0 }
+# sized up here, while the base's parasitics are still annotated.
+puts "eco: internal sizing scope [size_worst_paths 0.2] cells"
 set worst 1e9
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
   set worst [expr {min($worst, [get_property $path slack])}]
@@ -205,25 +186,7 @@ foreach inst $held_insts { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 
 # hold at the clk inputs
-# Sign-off times an input's hold from the port registers' reference pin on its early clock path and the
-# capture register's clock on its late one, which this session's two corners do not reproduce: on eco-6,
-# acq_data[42] had +0.126 ns here and -0.006 ns in sign-off at ff_n40C_1v95. Every such input with less
-# than 0.2 ns here gets a delay cell after its port buffer. repair_timing -hold cannot be held to these
-# paths: it takes every endpoint below the margin (846 of them) and stops on a dont_touch net (RSZ-3009).
-set hold_margin 0.2
-set delayed 0
-foreach port [get_ports $eco_hold_ports] {
-  set path [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1]
-  if {$path eq "" || [get_property $path slack] >= $hold_margin} continue
-  set loads [[[$block findBTerm [get_full_name $port]] getNet] getITerms]
-  if {[llength $loads] != 1} { error "eco: [get_full_name $port] has no single port buffer" }
-  set buffer [get_cells [[[lindex $loads 0] getInst] getName]]
-  set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-  set pins [get_pins -of_objects $net -filter "direction == input"]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pins \
-    -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed
-  incr delayed
-}
+set delayed [delay_clk_inputs eco_hold 0.2]
 puts "eco: $delayed clk inputs delayed for hold"
 
 # changed cells

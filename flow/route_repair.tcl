@@ -1,11 +1,13 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
-# repair on the routed database: extracted parasitics, then sizing and hold buffers, and a reroute of the
-# nets that changed
+# repair on the routed database: a few clock leaves, sizing on the worst paths and hold cells, each on
+# extracted parasitics, then a reroute of the nets that changed
 read_corners 5_route
 routing_setup
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 if {![grt::have_routes]} { error "route repair: no global routes in 5_route" }
 
 # parasitics
@@ -16,10 +18,16 @@ read_spef -corner slow $build/5_route.spef
 read_spef -corner fast $build/5_route.spef
 stage_report 5_2_before
 
-# cells before the repair
+# cells and net pins before the repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "route repair: [$net getName] has no driver"
 }
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -29,48 +37,130 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
-# repair
-# Unchanged cells are locked around legalization, so that only new and resized cells move.
-# As in the ECO, the incremental router allows congestion and runs no rip-up rounds, so that it routes the
-# changed nets alone and leaves the others' routes as they are.
+# Every incremental call allows congestion and runs no rip-up rounds, so that the router reroutes the changed
+# nets alone and leaves the others' routes as they are.
 set incremental {-allow_congestion -congestion_iterations 0}
-# Some global routes read back from the checkpoint miss a pin of their net, and the resizer stops on them
-# (RSZ-0074 on net6852 of route-3), so they are made again first.
-global_route {*}$incremental
 global_route -start_incremental {*}$incremental
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-# Setup is repaired by sizing and pin swaps alone. Rebuffering builds its trees from global routes and stopped
-# on nets that its own moves had changed (RSZ-0074), and with repair_design as well the stage listed 1,462
-# nets on route-3, whose held route did not end in a session (runs/held_route.rst). The margin covers the
-# gap to sign-off's extraction.
-repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0.02
+
+# slow clock leaves
+# Clock gate clones share their gate's clock, enable and test enable, and placement left one of slice 5's far
+# from its registers, which it drives through a long wire (0.292 ns of slew here, 174.5 ps at tt_025C_1v80 in
+# sign-off). Moving the clone there did not help: the pin channel beside its registers has no free site, and
+# legalization put it back within 7 um. So the registers of each leaf with more than 0.25 ns of slew here go
+# to the clone of the same gate nearest to them, and the clone left without loads is removed.
+proc clone_inputs {inst} {
+  lmap term {CLK GATE SCE} {[[$inst findITerm $term] getNet] getName}
+}
+set slow_leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.25} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict set slow_leaves [$net getName] $net
+}
+dict for {name net} $slow_leaves {
+  set driver [net_driver $net]
+  if {[$driver findITerm GCLK] eq "NULL"} { error "route repair: $name has no clock gate driver" }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set nearest NULL
+  set best 1e12
+  foreach iterm [[[$driver findITerm CLK] getNet] getITerms] {
+    set clone [$iterm getInst]
+    if {$clone eq $driver || [$clone getMaster] ne [$driver getMaster]} continue
+    if {[clone_inputs $clone] ne [clone_inputs $driver]} continue
+    lassign [[$clone findITerm GCLK] getAvgXY] ok clone_x clone_y
+    set distance 0
+    foreach load $loads {
+      lassign [$load getAvgXY] ok load_x load_y
+      incr distance [expr {abs($clone_x - $load_x) + abs($clone_y - $load_y)}]
+    }
+    if {$distance < $best} {
+      set best $distance
+      set nearest $clone
+    }
+  }
+  if {$nearest eq "NULL"} { error "route repair: no other clone of [$driver getName]" }
+  set target [[$nearest findITerm GCLK] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $target
+  }
+  puts "route repair: [llength $loads] registers of $name moved to [$nearest getName], [format %.0f [expr {$best / double([llength $loads] * $dbu)}]] um from them on average"
+  foreach iterm [$driver getITerms] { $iterm disconnect }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+
+# early port registers
+# The port leaves of the tree drive a few registers each from a clkbuf_16, and two of those of the acquisition
+# column bases come out about 0.5 ns ahead of the mean at the slow corner (route-5: 2.489 ns against 2.987 in
+# this session, and 0.017 ns earlier in sign-off). A leaf whose registers lie more than 0.45 ns ahead becomes
+# a clkdlybuf4s25_2, which brings them to about 0.2 ns ahead, 0.1 ns later at the fast corner. The weaker
+# clkdlybuf4s25_1 gives 0.89 ns of slew on a leaf with a 190 um branch.
+set port_regs {}
+foreach path [find_timing_paths -from [get_ports {acq_* disp_ready}] -path_delay max -corner slow \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {![get_property $pin is_port]} { dict set port_regs [get_full_name [$pin instance]] 1 }
+}
+foreach path [find_timing_paths -to [get_ports {acq_ready disp_valid disp_last disp_data[*] mask_fail irq}] \
+                -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 100] {
+  set pin [get_property $path startpoint]
+  if {![get_property $pin is_port]} { dict set port_regs [get_full_name [$pin instance]] 1 }
+}
+lassign [::clock_arrival::measure clk] clock_name arrivals means
+set mean [dict get $means slow]
+set leaves {}
+dict for {pin corners} $arrivals {
+  set name [get_full_name [$pin instance]]
+  if {![dict exists $port_regs $name] || [dict get $corners slow] > $mean - 0.45e-9} continue
+  dict set leaves [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getName] 1
+}
+set delay_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s25_2]
+foreach name [dict keys $leaves] {
+  set inst [$block findInst $name]
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+    error "route repair: early port registers behind $name, a [[$inst getMaster] getName]"
+  }
+  $inst swapMaster $delay_buffer
+}
+puts "route repair: [dict size $port_regs] port registers, [dict size $leaves] leaves delayed ([dict keys $leaves])"
+
+# setup on the worst paths
+# The cells of every path with less than 0.2 ns at the slow corner are sized up while the detail stage's
+# parasitics are still annotated, and every other cell stays as it is: a repair of the whole design sized 140
+# cells on route-3 and its detours lost 3.7 ns (runs/held_route.rst).
+puts "route repair: sizing scope [size_worst_paths 0.2] cells"
+puts [format "route repair: setup after sizing %.3f ns" [sta::worst_slack -corner slow -max]]
+
+# hold
+# The clk inputs are delayed first, as in the ECO, because the delayed leaves move their registers' hold.
+# The margin of the rest covers the typical corner, where sign-off found route-5's one miss (a scan link
+# into slice 6, -0.003 ns there and -0.099 ns at this session's fast corner).
+set delayed [delay_clk_inputs route_hold 0.2]
+puts "route repair: $delayed clk inputs delayed for hold"
+repair_timing -hold -hold_margin 0.05
+puts [format "route repair: hold %.3f ns, setup %.3f ns" [sta::worst_slack -corner fast -min] \
+  [sta::worst_slack -corner slow -max]]
+
+# legalization of the new, resized and moved cells only
+set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]
-      && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
-# Where a new buffer finds no free site near it among the locked cells (DPL-0036 on route-2), every cell
-# is freed and legalized again, and the nets of the cells that moved are routed again as well.
-if {[catch {detailed_placement -max_displacement $legalize_displacement} message]} {
-  puts "route repair: legalization around the locked cells failed ($message), legalizing with every cell free"
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-  }
-  detailed_placement -max_displacement $legalize_displacement
-}
+detailed_placement -max_displacement $legalize_displacement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# wires of every net whose cells or pins changed
 set added 0
 set changed 0
 set dirty {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-    continue
-  }
   if {[[$inst getMaster] isBlock]} continue
   if {![dict exists $before $name]} {
     incr added
@@ -84,8 +174,6 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
   }
 }
-# Removed buffers and swapped pins change a net's pins without moving a cell, and its old wire would then
-# end off its pins (DRT-1010).
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $dirty [$net getName]]} continue
   if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
