@@ -64,15 +64,16 @@ it. The figures so far are listed below.
      - 0.810 ns
 
 These are sign-off's figures at the port registers of the base revision
-as the flow of dd4bb78 builds it (route-5), with the 5% derate. In release
+as the flow builds it with its route-repair stage (route-5r), with the 5%
+derate; route-5 without the stage gave the same means. In release
 1.0 (route-3) they were 2.946, 1.652 and 1.075 ns on ``clk`` and 2.144,
-1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-8) keeps the base's
-tree; its means are 3.073, 1.730 and 1.116 ns on ``clk`` and 2.250, 1.268
+1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-9) keeps the base's
+tree; its means are 3.074, 1.731 and 1.116 ns on ``clk`` and 2.253, 1.270
 and 0.817 ns on ``hclk``, the ECO's own cells and wires moving them by at
-most 29 ps. Port budgets count from these means. On
-route-5 the ``clk`` arrivals at the 5,226 register clock pins run from
-1.842 ns to 3.672 ns, over the 3.5 ns limit at the top (mean 3.059 ns on
-the views' own extraction, without derate; the routed-stage check). The layout still holds
+most 30 ps. Port budgets count from these means. On
+route-5r the ``clk`` arrivals at the 5,226 register clock pins reach
+3.672 ns at most, over the 3.5 ns limit (mean 3.059 ns on the views' own
+extraction, without derate; the routed-stage check). The layout still holds
 detailed-route violations, so the figures will move once the routing is
 clean. Figures at the SRAM clock pins are estimates, since the macro has a
 typical-only model.
@@ -207,11 +208,13 @@ and wire delay. A neighbour clocked late loses setup margin on the block's
 inputs and must cover hold on the block's outputs with wire delay.
 
 The block holds its own port registers within 0.5 ns of the mean in
-``func`` and 1.2 ns in ``shift``. On route-5 the ``clk`` port registers
-spread 0.515 ns at ss_100C_1v60 in ``func``
-(``u_ingest/beat_base[1][4]_reg`` at 2.547 ns against the mean of
-3.062 ns), just over the limit, and lie within it at the other corners
-and in ``shift``; the ``hclk`` ones spread 0.489 ns against 0.6. The Liberty views are written with propagated clocks, so
+``func`` and 1.2 ns in ``shift``. On route-5r the ``clk`` port registers
+spread 0.487 ns at ss_100C_1v60 in ``func``
+(``u_readout/fifo_data[8][29]_reg`` at 3.549 ns against the mean of
+3.062 ns), and less at the other corners and in ``shift``; the ``hclk``
+ones spread 0.489 ns against 0.6. The route-repair stage delays two port
+leaves of the acquisition column bases, which route-5 had 0.515 ns ahead
+of the mean (``runs/route_repair.rst``). The Liberty views are written with propagated clocks, so
 their arcs count from the clock pins and include the block's tree.
 
 Pins
@@ -309,7 +312,7 @@ met4 ring, which the met5 straps cross and join on its west and east bars.
 The cell rails are on met1, 0.48 um wide.
 
 The static drop may be at most 3% of 1.8 V (54 mV) on each rail, at the
-workload's power plus 12 mW for each SRAM. On route-5 it was 7.85 mV
+workload's power plus 12 mW for each SRAM. On route-5r it was 7.85 mV
 (0.44%) at 181.7 mW in all (release 1.0: 7.87 mV at 182.1 mW). These figures are estimates, since the SRAM has typical-only
 views.
 
@@ -439,8 +442,8 @@ committed under ``views/base`` and ``views/eco``, and sign-off's rebuilt
 check holds them to a fresh ``make views``. ``make views-copy`` copies
 them there from the build folder of the revision. GDS, netlist, SPEF and
 SDC views are built, never committed. ``views/base`` holds the views of
-route-5, and ``views/eco`` those of eco-8, the ECO database that ``make
-eco`` makes from route-5 with its held route (``runs/eco5.rst``);
+route-5r, and ``views/eco`` those of eco-9, the ECO database that ``make
+eco`` makes from route-5r with its held route (``runs/route_repair.rst``);
 sign-off's rebuilt check passes on both.
 
 For an early abstract, ``make views-lef views-verilog views-lib views-sdc
@@ -458,37 +461,35 @@ says so, on the sign-off command's verdict SIGNOFF PASS. The items below
 stand in ``signoff/pending`` or in the README's open items. Route-1 figures
 are on the earlier floorplan.
 
-* Layout. Route-5 (route-3's floorplan with the scan chains stitched by
-  region) leaves 3,772 detailed-route violations in the router's count
-  (3,623 in sign-off's; met1 and met2 shorts and spacing) and 193 antenna
-  nets, from 5,243 units of global-route overflow over the middle macro
-  column. DRC fails 9 of 12 rules, and LVS finds 82 shorts and 4,805
-  places where a wire touches an SRAM's inner met1. Release 1.0 (route-3)
-  had 5,329 violations in sign-off's count.
-* Timing. Setup WNS -2.531 ns at ss_100C_1v60 on 43 endpoints, on wires
-  detoured round the violations, and hold WNS -0.003 ns at tt_025C_1v80 on
-  one scan link; no repair runs after detailed routing, since the
-  route-repair stage has not completed.
-* Clocks. ``clk`` port registers spread 0.515 ns at ss_100C_1v60 in
-  ``func`` against 0.5 ns; 5 clock pins reach 174.54 ps of slew at
-  tt_025C_1v80 against 150 ps; the routed maximum insertion is 3.672 ns.
-* Electrical. 3,392 pins over the 0.75 ns slew limit at ss_100C_1v60; the
+* Layout. Route-5r (route-3's floorplan with the scan chains stitched by
+  region, and the route-repair stage) leaves 3,618 violations in sign-off's
+  routing count (met1 and met2 shorts and spacing) and 194 antenna nets,
+  from 5,243 units of global-route overflow over the middle macro column.
+  DRC fails 9 rules, and LVS finds 95 shorts and 4,805 places where a
+  wire touches an SRAM's inner met1. Release 1.0 (route-3) had 5,329
+  violations in sign-off's count.
+* Timing. Setup WNS -2.094 ns at ss_100C_1v60 on 29 endpoints, on wires
+  detoured round the violations, after the route-repair stage has sized
+  up the cells of those paths. Hold passes at every corner.
+* Clocks. The port-register spread and the clock-pin slew pass; the
+  routed maximum insertion is 3.672 ns against 3.5 ns.
+* Electrical. 3,444 pins over the 0.75 ns slew limit at ss_100C_1v60; the
   mask RAM's ``dout0`` drives up to 172.1 fF and two of bank 0's ``dout1``
   bits up to 179.9 fF against 27.56 fF.
-* Views. The LEF and Liberty views of route-5's base database are
-  committed although 361 of its drivers lack full parasitics (the nets
-  that the router leaves open); the arcs through those nets are
-  approximate. They carry neither the SDC's 5% derate nor a driving cell
-  on the inputs: at ss_100C_1v60 their clock-to-output arcs are up to
-  0.63 ns shorter than the block's own timing with both
-  (``runs/route5.rst``), so the top applies its own drivers and derates.
+* Views. The LEF and Liberty views of route-5r are committed although
+  361 of its drivers lack full parasitics (the nets that the router
+  leaves open); the arcs through those nets are approximate. They carry
+  neither the SDC's 5% derate nor a driving cell on the inputs: at
+  ss_100C_1v60 their clock-to-output arcs are up to 0.63 ns shorter than
+  the block's own timing with both (``runs/route_repair.rst``), so the top
+  applies its own drivers and derates.
 * The ECO revision inherits the base's layout and its open items. Its
-  views and figures are eco-8's, made from route-5 (``runs/eco5.rst``):
-  every moved port within the ECO's budgets (``disp_ready`` +0.239 ns of
-  slack on the flow's extraction), hold passing at every corner, setup
-  -1.839 ns on the base's paths after sizing, 394 cells changed (0.91%),
-  and 10,538 violations in sign-off's count after its held route, against
-  the base's 3,623.
+  views and figures are eco-9's, made from route-5r
+  (``runs/route_repair.rst``): every moved port within the ECO's budgets
+  (``disp_ready`` +0.155 ns of slack on the flow's extraction), hold and
+  clocks passing at every corner, setup -2.210 ns on the base's paths,
+  314 cells changed (0.72%), and 10,984 violations in sign-off's count
+  after its held route, against the base's 3,618.
 * Four mutants survive sign-off's bench run, above the bars of 26 of 30
   and 14 of 20. Two of them are proved to change no output by
   ``make mutant-proofs``.

@@ -585,6 +585,36 @@ The records below each row explain the runs that changed the flow.
      - 10,538 (sign-off)
      - 448,061
      - 45.3%
+   * - route-5r
+     - main checkout (route-5 with the route-repair stage of this record)
+     - final, views and whole sign-off; ``make checks`` 0 failed
+     - -2.094 (sign-off)
+     - -20.3 (sign-off)
+     - +0.052 (sign-off, every corner passing)
+     - 5,243 (route-5's global route)
+     - 3,618 (sign-off)
+     - 458,283
+     - 45.1%
+   * - repair-2
+     - scratch (the route-repair stage run again on route-5r, 4 threads)
+     - route repair and finish
+     - -2.124 (flow SDC)
+     - -19.2 (flow SDC)
+     - +0.051 (fast)
+     - 5,243 (route-5's global route)
+     - not run
+     - 458,261
+     - 45.1%
+   * - eco-9
+     - main checkout (eco-8's flow on route-5r)
+     - ECO final, views and whole sign-off; eco-count PASS (0.72%), ``make REVISION=eco checks`` 0 failed
+     - -2.210 (sign-off)
+     - -22.3 (sign-off)
+     - +0.075 (ff, sign-off)
+     - not measured
+     - 10,984 (sign-off)
+     - 460,890
+     - 45.4%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -722,3 +752,9 @@ Grt-34 ran route-5's flow from the floorplan at 14 threads in a scratch worktree
 inner lane channels 140 and 188 um wide instead of 164 each, so that the east channel holds the five east
 slices. Its setup and hold figures are after global route with the flow's SDC on estimated parasitics.
 Record: ``route5.rst``.
+
+Route-5r is route-5 through the route-repair stage (``FINISH_FROM=5_2_repair``, the build's default since),
+which swaps two early port leaves for delay buffers, moves slice 5's gather registers to a clone of their
+gate near them, sizes up the cells of the worst setup paths and adds hold cells, and routes the changed nets
+alone. Repair-2 ran the same stage once more on route-5r's own database, and was worse. Eco-9 is ``make eco``
+on route-5r at 14 threads. Record: ``route_repair.rst``.

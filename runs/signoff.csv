@@ -11,14 +11,14 @@ gladstone_pme,die_area_um2,3.61959e+06
 gladstone_pme,die_aspect,1.62915
 gladstone_pme,excepted_endpoints,5412
 gladstone_pme,exceptions,8
-gladstone_pme,hold_slack_ns,-0.003388
+gladstone_pme,hold_slack_ns,0.052444
 gladstone_pme,max_delays_ns,53.333
 gladstone_pme,period_ns,13.333
 gladstone_pme,power_mw,182.096
-gladstone_pme,setup_slack_ns,-2.53114
+gladstone_pme,setup_slack_ns,-2.09351
 gladstone_pme,synth_cells,30835
-gladstone_pme,timed_endpoints,29842
-gladstone_pme,wire_length_um,2.51303e+06
+gladstone_pme,timed_endpoints,29840
+gladstone_pme,wire_length_um,2.51629e+06
 gladstone_pme-eco,bench_concurrent_readout_cycles,2047
 gladstone_pme-eco,bench_ingest_cycles,2040
 gladstone_pme-eco,bench_power_from_ns,140878
@@ -31,11 +31,11 @@ gladstone_pme-eco,die_area_um2,3.61959e+06
 gladstone_pme-eco,die_aspect,1.62915
 gladstone_pme-eco,excepted_endpoints,5412
 gladstone_pme-eco,exceptions,8
-gladstone_pme-eco,hold_slack_ns,0.007418
+gladstone_pme-eco,hold_slack_ns,0.074776
 gladstone_pme-eco,max_delays_ns,53.333
 gladstone_pme-eco,period_ns,13.333
 gladstone_pme-eco,power_mw,182.233
-gladstone_pme-eco,setup_slack_ns,-1.83862
+gladstone_pme-eco,setup_slack_ns,-2.2102
 gladstone_pme-eco,synth_cells,30835
-gladstone_pme-eco,timed_endpoints,29842
-gladstone_pme-eco,wire_length_um,2.63528e+06
+gladstone_pme-eco,timed_endpoints,29840
+gladstone_pme-eco,wire_length_um,2.63859e+06
