@@ -92,18 +92,18 @@ module pme_mask_count (
   logic [23:0] records_base;
   logic        records_full;
   logic        record_counted;
+  logic [23:0] records_next;
 
   assign records_base = cmd_load_counters ? cfg_load_records : (cmd_clear_counters ? 24'd0 : records);
   assign records_full = cmd_load_counters ? (cfg_load_records == 24'hff_ffff) : (!cmd_clear_counters && (records == 24'hff_ffff));
   assign record_counted = record_end && count_mask_enable;
+  assign records_next = !record_counted ? records_base : (records_full ? 24'h80_0000 : records_base + 24'd1);
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       records <= 24'd0;
-    end else if (record_counted) begin
-      records <= records_full ? 24'h80_0000 : records_base + 24'd1;
     end else begin
-      records <= records_base;
+      records <= records_next;
     end
   end
 
@@ -166,8 +166,16 @@ module pme_mask_count (
   end
 
   // fail test after a counted record
+  // the test works from the counters, RATIO and MIN_RECORDS of the record's own end, held here,
+  // so that a request whose commands or configuration come after that end cannot change it;
+  // records end at least eight cycles apart, so one set of holding registers serves
   // one 8 x 24 multiplier serves the three regions in turn, as two nibble products from a held ratio
   // and an add-and-compare stage, and the flags are set together
+  logic [23:0] test_records;
+  logic [71:0] test_hits;
+  logic [23:8] test_ratio;
+  logic        test_min_met;
+  logic        test_cleared;
   logic [7:0]  ratio;
   logic [27:0] product_low;
   logic [27:0] product_high;
@@ -176,19 +184,34 @@ module pme_mask_count (
   logic [23:0] compare_hits;
   logic        above;
 
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_records <= 24'd0;
+      test_hits    <= '0;
+      test_ratio   <= 16'd0;
+      test_min_met <= 1'b0;
+    end else if (record_counted) begin
+      test_records <= records_next;
+      test_hits    <= wf_hits_next;
+      test_ratio   <= cfg_ratio[23:8];
+      test_min_met <= records_next >= cfg_min_records;
+    end
+  end
+
   always_comb begin
     if (evaluate[1]) begin
-      compare_hits = wf_hits[23:0];
+      compare_hits = test_hits[23:0];
     end else if (evaluate[2]) begin
-      compare_hits = wf_hits[47:24];
+      compare_hits = test_hits[47:24];
     end else begin
-      compare_hits = wf_hits[71:48];
+      compare_hits = test_hits[71:48];
     end
   end
 
   assign product = {4'd0, product_low} + {product_high, 4'd0};
   assign above = {compare_hits, 8'd0} > product;
 
+  // region 0's ratio is taken in the record's own cycle, the others from the held copy
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       evaluate     <= 4'b0000;
@@ -198,9 +221,9 @@ module pme_mask_count (
       fail_pending <= 2'b00;
     end else begin
       evaluate     <= {evaluate[2:0], record_counted};
-      ratio        <= evaluate[0] ? cfg_ratio[15:8] : (evaluate[1] ? cfg_ratio[23:16] : cfg_ratio[7:0]);
-      product_low  <= ratio[3:0] * records;
-      product_high <= ratio[7:4] * records;
+      ratio        <= evaluate[0] ? test_ratio[15:8] : (evaluate[1] ? test_ratio[23:16] : cfg_ratio[7:0]);
+      product_low  <= ratio[3:0] * test_records;
+      product_high <= ratio[7:4] * test_records;
       if (evaluate[1]) begin
         fail_pending[0] <= above;
       end
@@ -210,13 +233,25 @@ module pme_mask_count (
     end
   end
 
+  // a CLEAR_FLAGS after the record's end, up to the cycle of its result, drops that result;
+  // one in the record's own cycle comes before the record and keeps it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_cleared <= 1'b0;
+    end else if (record_counted) begin
+      test_cleared <= 1'b0;
+    end else if (cmd_clear_flags) begin
+      test_cleared <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_flags <= 3'b000;
-    end else if (evaluate[3] && (records >= cfg_min_records)) begin
-      fail_flags <= (cmd_clear_flags ? 3'b000 : fail_flags) | {above, fail_pending};
     end else if (cmd_clear_flags) begin
       fail_flags <= 3'b000;
+    end else if (evaluate[3] && test_min_met && !test_cleared) begin
+      fail_flags <= fail_flags | {above, fail_pending};
     end
   end
 

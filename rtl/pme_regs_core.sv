@@ -59,11 +59,10 @@ module pme_regs_core (
   input  logic [2:0]  fail_flags
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    MASK,
-    COMMAND,
     SNAPSHOT,
+    MASK,
     ACKNOWLEDGE
   } state_t;
 
@@ -73,7 +72,6 @@ module pme_regs_core (
   logic       start;
   logic       execute;
   logic       same_request;
-  logic [5:0] pending_command;
 
   pme_sync u_request_sync (
     .clk   (clk),
@@ -100,12 +98,16 @@ module pme_regs_core (
   end
 
   // request sequence
+  // the configuration and the command pulses are registered at one edge, and
+  // the snapshot is sampled at the next, so that a record end lies wholly
+  // before or wholly after the request: one that ends in the SNAPSHOT cycle
+  // sees the new configuration and is missing from the snapshot, one that
+  // ended earlier sees the old configuration and is in the snapshot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       acknowledge <= 1'b0;
       core_ready <= 1'b0;
-      pending_command <= '0;
       mask_req <= 1'b0;
       mask_write <= 1'b0;
       mask_addr <= '0;
@@ -138,42 +140,34 @@ module pme_regs_core (
             cfg_load_hits <= hold_load_hits;
             if (hold_resync) begin
               core_ready <= 1'b1;
-              pending_command <= '0;
-              state <= COMMAND;
             end else begin
-              pending_command <= hold_command;
-              if (hold_mask_access) begin
-                mask_req <= 1'b1;
-                mask_write <= hold_mask_write;
-                mask_addr <= hold_mask_address;
-                mask_wdata <= hold_mask_data;
-                state <= MASK;
-              end else begin
-                state <= COMMAND;
-              end
+              {cmd_load_counters, cmd_clear_counters, cmd_clear_flags, cmd_clear_image, cmd_frame, cmd_sweep} <= hold_command;
             end
+            state <= SNAPSHOT;
+          end
+        end
+
+        // a request withdrawn by a fabric reset still runs to its end but gets
+        // no acknowledge, because the fabric may have raised a new request;
+        // the fabric's hold-off after its reset keeps the holding registers
+        // unchanged past this cycle, where the mask access is read from them
+        SNAPSHOT: begin
+          if (hold_mask_access) begin
+            mask_req <= 1'b1;
+            mask_write <= hold_mask_write;
+            mask_addr <= hold_mask_address;
+            mask_wdata <= hold_mask_data;
+            state <= MASK;
+          end else begin
+            acknowledge <= same_request;
+            state <= same_request ? ACKNOWLEDGE : IDLE;
           end
         end
 
         MASK: begin
           if (mask_done) begin
-            state <= COMMAND;
-          end
-        end
-
-        COMMAND: begin
-          {cmd_load_counters, cmd_clear_counters, cmd_clear_flags, cmd_clear_image, cmd_frame, cmd_sweep} <= pending_command;
-          state <= SNAPSHOT;
-        end
-
-        // a request withdrawn by a fabric reset still runs to its end but gets
-        // no acknowledge, because the fabric may have raised a new request
-        SNAPSHOT: begin
-          acknowledge <= same_request;
-          if (same_request) begin
-            state <= ACKNOWLEDGE;
-          end else begin
-            state <= IDLE;
+            acknowledge <= same_request;
+            state <= same_request ? ACKNOWLEDGE : IDLE;
           end
         end
 

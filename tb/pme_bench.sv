@@ -104,7 +104,7 @@ package pme_bench_pkg;
     return value;
   endfunction
 
-  typedef enum int { MASK_ROWS, MASK_ENVELOPE, MASK_HALVES, MASK_SCATTER, MASK_DISTINCT } mask_pattern_t;
+  typedef enum int { MASK_ROWS, MASK_ENVELOPE, MASK_HALVES, MASK_SCATTER, MASK_DISTINCT, MASK_REGION0 } mask_pattern_t;
 
   // half-column intervals for the regions
   function automatic bit [31:0] half_interval(int choice);
@@ -739,6 +739,7 @@ package pme_bench_pkg;
           MASK_ENVELOPE: value = envelope_word(index / 2, index % 2);
           MASK_HALVES:   value = halves_word(index / 2, index % 2);
           MASK_DISTINCT: value = distinct_word(index / 2, index % 2);
+          MASK_REGION0:  value = interval_field(0, 63, index % 2 == 0);
           // neighbouring columns never share a word
           default:       do value = scatter_word(index % 2); while (index >= 2 && value[28:0] == ahb_requests[index - 2].wdata[28:0]);
         endcase
@@ -2242,6 +2243,151 @@ package pme_bench_pkg;
         check_counters($sformatf("OVER of whole half-columns at threshold %0d", threshold));
       end
       check_image("whole half-columns");
+      record_end_order();
+    endtask
+
+    task read_snapshot(output bit [31:0] values [10]);
+      ahb_requests.delete();
+      for (int index = 0; index < 10; index++) ahb_requests.push_back(transfer(1'b0, 16'(REG_RECORDS + 4 * index)));
+      ahb_run();
+      foreach (values[index]) values[index] = ahb_results[index].rdata;
+    endtask
+
+    // a record end and a request never interleave: the snapshot of the request counts the record or not, and the
+    // record's region test used the configuration and counters on the same side of the request
+    task record_end_order();
+      program_mask(MASK_REGION0);
+      reg_write(REG_CTRL, 1);
+      reg_write(REG_WEIGHT, 1);
+
+      // CLEAR_FLAGS, with every record failing region 0
+      reg_write(REG_RATIO, 0);
+      reg_write(REG_MIN_RECORDS, 1);
+      order_sweep("CLEAR_FLAGS", 6'b001000, 3'b000, 3'b001);
+
+      // LOAD_COUNTERS; after the load one hit makes RECORDS 0x101 and WF_HITS 0x101, 0x100 and 0x100, all over 255 in 256
+      reg_write(REG_RATIO, 24'hFF_FFFF);
+      reg_write(REG_LOAD_RECORDS, 24'h100);
+      reg_write(REG_LOAD_HITS, 24'h100);
+      order_sweep("LOAD_COUNTERS", 6'b100000, 3'b001, 3'b111);
+
+      // MIN_RECORDS and a COMMAND of 0 in back-to-back transfers, which one request carries
+      reg_write(REG_RATIO, 0);
+      order_sweep("MIN_RECORDS", 6'b000000, 3'b000, 3'b001, REG_MIN_RECORDS, 24'hFF_FFFF, 1);
+      check_counters("after the record end order");
+    endtask
+
+    // one trial for each spacing from 0 to 60 cycles, from cleared counters and flags; config_offset, when it is a
+    // configuration register, starts each trial at config_from and goes to the core with the request at config_to
+    task order_sweep(string what, bit [5:0] bits, bit [2:0] flags_before, bit [2:0] flags_after,
+                     bit [15:0] config_offset = 0, bit [31:0] config_from = 0, bit [31:0] config_to = 0);
+      bit [31:0] values [10];
+      bit record_first;
+      int records_first = 0;
+      string order = "";
+      for (int spacing = 0; spacing <= 60; spacing++) begin
+        if (is_config_register(config_offset)) reg_write(config_offset, config_from);
+        command(6'b011000);
+
+        // the last trial's counters, as CLEAR_COUNTERS returns them
+        read_snapshot(values);
+        foreach (values[index])
+          if (values[index] !== counter_read(snapshot_expected, 16'(REG_RECORDS + 4 * index)))
+            fail($sformatf("%s, before D %0d: snapshot 0x%04h reads 0x%0h, model 0x%0h", what, spacing, REG_RECORDS + 4 * index,
+                           values[index], counter_read(snapshot_expected, 16'(REG_RECORDS + 4 * index))));
+
+        order_trial($sformatf("%s at D %0d", what, spacing), spacing, bits, flags_before, flags_after, record_first,
+                    config_offset, config_to);
+        records_first += record_first;
+        order = {order, record_first ? "r" : "q"};
+      end
+      note($sformatf("%s: the record came first for %0d spacings and the request for %0d; D 0 to 60 (r record, q request): %s", what,
+                     records_first, 61 - records_first, order));
+    endtask
+
+    // the beat is taken in cycle 0 and the request's transfers start `spacing` cycles later; flags_before and
+    // flags_after are mask_fail once the record and the request have both acted, in either order
+    task order_trial(string where, int spacing, bit [5:0] bits, bit [2:0] flags_before, bit [2:0] flags_after,
+                     output bit record_first, input bit [15:0] config_offset = 0, input bit [31:0] config_data = 0);
+      counters_t held, ended;
+      bit [2:0] held_flags, ended_flags, hit, settled, high, low;
+      bit [31:0] values [10];
+      bit [15:0] offset;
+      bit [31:0] expected;
+      longint taken;
+      bit good;
+      // one record
+      held = model.count;
+      held_flags = model.flags;
+      acq_queue.push_back(make_beat(codes_for_rows(0, 63), codes_for_rows(0, 63), codes_for_rows(0, 63), codes_for_rows(0, 63), 1'b1));
+      wait_accepted(acq_cycles.size() + 1);
+      taken = acq_cycles[acq_cycles.size() - 1];
+      ended = model.count;
+      ended_flags = model.flags;
+      for (int region = 0; region < 3; region++) hit[region] = ended.wf_hits[region] != held.wf_hits[region];
+      while (core_cycle < taken + spacing) core_ticks(1);
+
+      // the request; until the snapshot gives the order, the model holds the flags of both and the monitor lets them fall
+      flags_may_clear = 1'b1;
+      model.flags |= flags_before | flags_after;
+      ahb_requests.delete();
+      if (is_config_register(config_offset)) ahb_requests.push_back(transfer(1'b1, config_offset, config_data));
+      ahb_requests.push_back(transfer(1'b1, REG_COMMAND, {26'd0, bits}));
+      ahb_run();
+      foreach (ahb_results[index]) if (ahb_results[index].error) fail($sformatf("%s: transfer %0d of the request got ERROR", where, index));
+      if (is_config_register(config_offset)) model.write_register(config_offset, config_data);
+
+      // the record may end up to 64 cycles after its beat, so mask_fail is watched that long after the request
+      high = 3'b000;
+      low = 3'b111;
+      fork
+        begin
+          for (int cycle = 0; cycle < 64; cycle++) begin
+            core_ticks(1);
+            high |= vif.mask_fail;
+            low &= vif.mask_fail;
+          end
+        end
+        read_snapshot(values);
+      join
+
+      // order from the snapshot
+      record_first = values[0] == 32'(ended.records);
+      if (!record_first && values[0] != 32'(held.records))
+        fail($sformatf("%s: RECORDS snapshot reads 0x%0h, neither 0x%0h nor 0x%0h", where, values[0], held.records, ended.records));
+      for (int index = 1; index < 10; index++) begin
+        offset = 16'(REG_RECORDS + 4 * index);
+        expected = counter_read(record_first ? ended : held, offset);
+        // PIX_HITS counts column by column, so a request ahead of the record end may see part of the record's hits
+        if (!record_first && offset >= REG_PIX_HITS && offset < REG_OVER)
+          good = values[index] >= expected && values[index] <= counter_read(ended, offset);
+        else good = values[index] == expected;
+        if (!good) fail($sformatf("%s: snapshot 0x%04h reads 0x%0h with the record %s the request, expected 0x%0h", where, offset,
+                                  values[index], record_first ? "before" : "after", expected));
+      end
+
+      // fail flags
+      settled = record_first ? flags_before : flags_after;
+      if (record_first && (high != settled || low != settled))
+        fail($sformatf("%s: the snapshot counts the record, but mask_fail is %b after the request (always set %b, ever set %b), expected %b throughout",
+                       where, vif.mask_fail, low, high, settled));
+      if (!record_first && (vif.mask_fail !== settled || high != settled))
+        fail($sformatf("%s: the snapshot leaves the record after the request, but mask_fail is %b (ever set %b), expected %b",
+                       where, vif.mask_fail, high, settled));
+
+      // the model on the snapshot's side; a record after the request is counted again from what the request left
+      if (record_first) model.flags = ended_flags;
+      else begin
+        model.count.records = held.records;
+        model.count.wf_hits = held.wf_hits;
+        model.flags = held_flags;
+      end
+      model.deliver_config();
+      model.apply_counter_commands(bits);
+      if (!record_first) model.count_record(hit);
+      // a design that disagrees is reported once above, not by the monitor in every later cycle
+      if (vif.mask_fail !== model.flags) model.flags = vif.mask_fail;
+      flags_may_clear = 1'b0;
     endtask
 
     task run_ordering();

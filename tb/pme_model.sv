@@ -315,30 +315,33 @@ package pme_model_pkg;
     endfunction
 
     function void end_record();
-      bit [24:0] sum;
-      bit [31:0] left, right;
-      if (core.mask_en) begin
-        if (count.records == RECORDS_MAX) begin
-          count.records = 24'h80_0000;
-          for (int region = 0; region < 3; region++) begin
-            sum = 25'(count.wf_hits[region]) + 25'(record_hit[region]);
-            count.wf_hits[region] = sum[24:1];
-          end
-        end else begin
-          count.records += 24'd1;
-          for (int region = 0; region < 3; region++) count.wf_hits[region] += 24'(record_hit[region]);
-        end
-        for (int region = 0; region < 3; region++) begin
-          left = {count.wf_hits[region], 8'd0};
-          right = 32'(core.ratio[8 * region +: 8]) * 32'(count.records);
-          if (count.records >= core.min_records && left > right) flags[region] = 1'b1;
-        end
-      end
+      if (core.mask_en) count_record(record_hit);
       record_hit = '0;
       records_ended++;
       records_since_sweep++;
       // the bench never lowers SWEEP_RECORDS below the count, where >= and == would differ
       if (core.sweep_records != 0 && records_since_sweep >= int'(core.sweep_records)) sweep_due = 1'b1;
+    endfunction
+
+    // RECORDS and WF_HITS take one record, then every region is tested
+    function void count_record(bit [2:0] hit);
+      bit [24:0] sum;
+      bit [31:0] left, right;
+      if (count.records == RECORDS_MAX) begin
+        count.records = 24'h80_0000;
+        for (int region = 0; region < 3; region++) begin
+          sum = 25'(count.wf_hits[region]) + 25'(hit[region]);
+          count.wf_hits[region] = sum[24:1];
+        end
+      end else begin
+        count.records += 24'd1;
+        for (int region = 0; region < 3; region++) count.wf_hits[region] += 24'(hit[region]);
+      end
+      for (int region = 0; region < 3; region++) begin
+        left = {count.wf_hits[region], 8'd0};
+        right = 32'(core.ratio[8 * region +: 8]) * 32'(count.records);
+        if (count.records >= core.min_records && left > right) flags[region] = 1'b1;
+      end
     endfunction
 
     function void sweep();
