@@ -34,8 +34,5 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # reset inputs
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock hclk [get_ports hresetn]
-# Resets assert asynchronously and are released through a synchronizer, so the ports carry a bound instead
-# of a budget.
-set_max_delay $crossing_ns -from [get_ports {rst_n hresetn}]
-# Release is resynchronized inside, so no hold check applies from the reset ports.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# The exceptions on the reset ports belong to the functional mode alone (func.sdc): in shift the
+# synchronizers are bypassed and the ports are timed to their budgets.

@@ -14,6 +14,13 @@ if {![info exists ::scan_free] || !$::scan_free} {
 
 set crossing_ns 13.333
 source $constraints/common.sdc
+
+# reset ports
+# With test_mode low, each reset port reaches the flops of its domain only through its pme_reset_sync, which
+# asserts asynchronously and releases on the domain's clock, so the ports carry a bound instead of a budget,
+# and no removal check applies from them.
+set_max_delay $crossing_ns -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
 # port budgets of the revision
 # REVISION comes from make or from the sign-off mode's vars. Without it the base budgets apply.
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "eco"} {

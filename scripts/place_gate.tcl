@@ -22,52 +22,14 @@ if {$status} { fail "$mode: $message" }
 foreach line [split $reading "\n"] {
   if {[regexp {WARNING|ERROR|not found} $line]} { fail "$mode: $line" }
 }
-# The specification's limits budget the scan ports in shift alone and the functional ports in func alone, so
-# in each mode the other mode's ports, and the endpoints that only they reach, carry no delay by design.
-set scan_ports [get_ports {scan_in[*] scan_out[*]}]
-set functional_ports [get_ports {acq_* disp_* ahb_* mask_fail[*] irq}]
-set unbudgeted [expr {$mode eq "shift" ? $functional_ports : $mode eq "func" ? $scan_ports : {}}]
-set unbudgeted_names [lmap port $unbudgeted {get_full_name $port}]
-proc unbudgeted {name} {
-  if {$name in $::unbudgeted_names} { return 1 }
-  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} { return 0 }
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]] }
-  if {$inst eq "NULL"} { return 0 }
-  set net [[$inst findITerm $pin_name] getNet]
-  # walk back through buffers to the net's source
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] in $::unbudgeted_names} { return 1 }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match *__buf_* [[$driver getMaster] getName]]} { return 0 }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
+# Every port carries a delay in each mode, so any line that check_setup prints fails.
 sta::redirect_string_begin
 check_setup -verbose
 set setup [split [string trim [sta::redirect_string_end]] "\n"]
-set excused 0
-set heading ""
 foreach line $setup {
-  if {[string trim $line] eq ""} continue
-  if {![string match "  *" $line]} {
-    set heading $line
-    continue
-  }
-  set name [string trim $line]
-  if {[unbudgeted $name]} {
-    incr excused
-  } else {
-    fail "$mode: $heading $name"
-  }
+  if {[string trim $line] ne ""} { fail "$mode: [string trim $line]" }
 }
-puts "checked $mode constraints ($excused ports and endpoints of the other mode's budgets left without a delay)"
+puts "checked $mode constraints"
 
 # macros: inside the core, on the manufacturing grid, fixed, apart
 set core [$block getCoreArea]
