@@ -22,10 +22,39 @@ if {$phase ne "detail"} {
     puts "fanout: [$net getName] gets $count buffers"
   }
 
+  # read bands
+  # The rows left in the row channels are the read bands, kept for the capture registers that are moved there
+  # below. Soft blockages keep the placer's other cells out of them, since it spread the lanes of the middle
+  # row along them (slice 7's sweep path 4.98 ns short after the tree), and legalization ignores them.
+  set block [ord::get_db_block]
+  set strip_y 0
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set strip_y [expr {max($strip_y, [$box yMax])}]
+    lappend columns [list [$box xMin] [$box xMax]]
+  }
+  set bands {}
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] > $strip_y} continue
+    foreach column $columns {
+      if {[$bounds xMin] >= [lindex $column 0] && [$bounds xMax] <= [lindex $column 1]} {
+        set band [odb::dbBlockage_create $block [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+        $band setSoft
+        lappend bands $band
+        break
+      }
+    }
+  }
+  puts "place: [llength $bands] read band rows held for the capture registers"
+
   # global placement
   # With the default density penalty step (max_phi_coef 1.05) this placement diverged at an overflow of 0.22
   # on the outline sized for 45% routed. A smaller step grows the penalty more slowly, and takes more iterations.
   global_placement -timing_driven -density $place_density -max_phi_coef 1.03
+  foreach band $bands { odb::dbBlockage_destroy $band }
   global_connect
   write_checkpoint 3_1_gpl
   if {$phase eq "global"} { exit }
