@@ -187,7 +187,11 @@ holding the last read data, which is 0 after ``hresetn``.
      - ERROR; nothing is written
    * - write to ``COMMAND``, or access to the mask window, with
        ``STATUS.CORE_READY`` set
-     - wait states until the core acknowledges, then OKAY
+     - wait states until the core acknowledges, then OKAY; with a
+       configuration request in flight at the start, at most 11 ``clk``
+       and 9 ``hclk`` cycles for ``COMMAND`` (16 wait states at 75 and
+       50 MHz) and 17 and 9 for the mask window (20), one cycle more for
+       each synchronizer that resolves late
    * - the same with ``STATUS.CORE_READY`` clear, or when the core is reset
        while the transfer waits
      - ERROR
@@ -258,7 +262,8 @@ ignore writes.
      - ``LOAD_HITS``
      - RW
      - 0
-     - [23:0] value for every ``WF_HITS`` on ``LOAD_COUNTERS``
+     - [23:0] value for every ``WF_HITS`` on ``LOAD_COUNTERS``; must not
+       exceed ``LOAD_RECORDS``
    * - 0x030
      - ``COMMAND``
      - WO
@@ -310,12 +315,13 @@ ignore writes.
      - none
      - mask RAM word ``(offset - 0x1000) / 4``
 
-``irq`` is high when any bit of ``EVENTS`` is set with its enable set.
+``irq`` is high when any bit of ``EVENTS`` is set with its enable set. An
+event raised in the cycle of its W1C write stays set.
 Registers from 0x004 to 0x024 are the configuration. A write to one of
 them is sent to the core with the next request. ``STATUS`` bits 0 to 3 and
 8 to 10 are synchronized copies of core state and lag it by up to three
-``hclk`` cycles. ``CHANNEL_BUSY`` is high while a request is in flight or a
-configuration change waits to be sent.
+``hclk`` cycles. ``CHANNEL_BUSY`` is high while a request is in flight, including one cut
+by a fabric reset, or a configuration change waits to be sent.
 
 Snapshot registers hold the core's counters as they were when the last
 request reached the core, before that request's commands acted.
@@ -349,6 +355,8 @@ Where requests meet
      - both run; readout takes one grant in four on average
    * - ``FRAME`` or ``SWEEP`` asked for again while it waits
      - run once
+   * - a pass asked for while a pass of the same kind runs
+     - it waits and runs again after it
    * - a command written while a configuration change is in flight
      - the command waits for that request, then carries every earlier
        configuration write
@@ -360,7 +368,8 @@ Where requests meet
      - ERROR
    * - a request in flight when the core is reset
      - dropped and reported in ``EVENTS.DROPPED``; a waiting transfer gets
-       ERROR; never executed after the reset
+       ERROR; never executed after the reset; a command or mask access
+       still waiting for the channel gets ERROR without ``DROPPED``
    * - a request in flight when the fabric is reset
      - executed whole from the holding registers, or not at all; never twice
    * - two regions failing in the same record

@@ -112,7 +112,9 @@ unchanged whenever ``p * (256 - DECAY) <= 128`` (every pixel up to 128 at
 then takes two grants, one for bytes 0 and 1 and one for bytes 2 and 3, and
 every cycle count in this document for ingest and sweep doubles. The
 shipped configuration is 32 lanes, because the specification's throughput
-limits assume it.
+limits assume it. The top's other parameter, ``PAIR_ORDER``, sets the order
+of the slice pairs along the gather chains. It is a layout parameter and
+stays at its default, pairs 0, 1, 2 and 3 from the FIFO.
 
 Waveform ingest
 ---------------
@@ -133,14 +135,19 @@ Every column takes two grants, half-column 0 first. In each grant the lanes
 whose row is in the span add ``WEIGHT`` to their pixel, and only the banks
 that hold such a row are read and written. Pixels outside the span are not
 written. A half-column that the span does not meet still takes its grant,
-with no bank enabled, so a column always takes two grants.
+with no bank enabled, so a column always takes two grants. A new ``WEIGHT``
+applies from the next grant on, which can be the second grant of a column.
+``CTRL.MASK_EN`` and the intervals are taken at a column's first grant and
+kept for its second.
 
 The acquisition port has a two-beat buffer. ``acq_ready`` is a register
 output. It is high when the buffer can take a beat, the core is out of
 reset, the clear pass is over, the configuration has been received
 (``STATUS.CORE_READY``), and no sweep or clear holds ingest off. With
-``acq_valid`` held high, the port accepts one beat every 8 cycles, apart
-from the pauses that sweeps, clears, frames and mask writes cause.
+``acq_valid`` held high, the port accepts one beat every 8 cycles on
+average, apart from the pauses that sweeps, clears, frames and mask writes
+cause. From idle the buffer takes the first two beats in consecutive
+cycles.
 
 Sweep scheduler
 ---------------
@@ -223,13 +230,17 @@ Clear, sweep and frame are passes. One pass runs at a time, apart from
 ingest, which runs beside a frame. A pass that is asked for while another
 runs waits until the running one ends, and passes that wait start in the
 order clear, sweep, frame. A pass asked for again while it waits is run
-once. A frame pass ends with its last slot, so a waiting pass may start
+once. A pass asked for while a pass of the same kind runs waits and runs
+again after it. A frame pass ends with its last slot, so a waiting pass may start
 while the FIFO still sends the frame's last beats. A sweep or clear starts
 only at a column boundary of ingest, so the two grants of a column are
 never split by one. A record counts towards the next automatic sweep
 when its last column is granted, so one whose last column was granted
 before a sweep started counts towards that sweep, even though its counts
-arrive after the start.
+arrive after the start. The automatic sweep is asked for at the first
+record whose count, that record included, is ``SWEEP_RECORDS`` or more, so
+lowering ``SWEEP_RECORDS`` below the count asks for it at the next record.
+Records are counted while ``SWEEP_RECORDS`` is 0 as well.
 
 A clear pass writes zero to all four bytes of all 512 addresses of all
 eight banks in 512 cycles, with no read. A sweep reads, decays and writes
@@ -320,7 +331,10 @@ when
     ``RECORDS >= MIN_RECORDS`` and ``WF_HITS[k] * 256 > RATIO[k] * RECORDS``.
 
 A failing region sets its fail flag, which drives ``mask_fail[k]`` from a
-core register and stays set until ``COMMAND.CLEAR_FLAGS``. With a ratio of
+core register and stays set until ``COMMAND.CLEAR_FLAGS``. The test uses
+``RECORDS``, ``WF_HITS[k]``, ``RATIO`` and ``MIN_RECORDS`` as they stand at
+the record's end, so a request that follows the end cannot change it, and a
+``CLEAR_FLAGS`` that follows the end clears its result too. With a ratio of
 0 a region fails on its first hit once ``MIN_RECORDS`` is reached, and a
 region with no hits never fails.
 
@@ -355,9 +369,11 @@ A request carries a snapshot of every configuration register, the command
 bits, an optional mask RAM access and a resync flag. These come from
 holding registers without reset, loaded in the cycle in which the request
 starts, so a fabric reset cannot change them while the core samples them.
-The core executes a request whole: it loads the configuration, copies its
-counters into its own holding registers, performs the mask access, carries
-out the commands, and then raises the acknowledge. The fabric copies the
+The core executes a request whole. It loads the configuration, copies its
+counters into its own holding registers and carries out the commands at one
+point, performs the mask access, and then raises the acknowledge. Every
+record end therefore lies wholly before or wholly after a request, with its
+region test, and the request's snapshot shows which. The fabric copies the
 counter snapshot and the mask read data when it sees the acknowledge.
 
 .. list-table:: What starts a request
@@ -379,7 +395,9 @@ counter snapshot and the mask read data when it sees the acknowledge.
 A command or mask access waits for any request in flight and then starts
 its own, which carries every configuration write made before it. A
 command therefore never overtakes the configuration written before it, and
-a configuration write made after it is never seen by it. Every request,
+a configuration write made after it travels in a later request. A sweep
+that waits uses ``DECAY`` and ``THRESHOLD`` as they stand at its first
+grant, later writes included. Every request,
 including a write of zero to ``COMMAND``, refreshes the counter snapshot.
 The snapshot shows the counters as they were before the request's own
 commands acted, so ``CLEAR_COUNTERS`` returns the counts that it clears.
@@ -428,7 +446,8 @@ flight that carried a command or a mask access is dropped: the fabric
 withdraws it, sets ``EVENTS.DROPPED`` and ends any AHB transfer that waits
 for it with an ERROR response. The core may have executed such a request
 just before its reset, which has no effect beyond the reset's own except
-for a mask write, which software repeats. When the synchronized
+for a mask write, which software repeats. A command or mask access still
+waiting for the channel gets ERROR without ``DROPPED``. When the synchronized
 acknowledge is low, the fabric sends a resync request with its whole
 configuration. The core loads it and sets ``CORE_READY``. ``acq_ready``
 rises once both the clear pass and the resync are done.
@@ -451,9 +470,8 @@ The fabric leaves reset on the second ``hclk`` rising edge after
 ``hresetn`` rises, and takes a transfer whose address phase is in the cycle
 that follows. It starts no request for eight ``hclk`` cycles and until the
 synchronized acknowledge is low, so an acknowledge left from before the
-reset is never taken for a new request. ``STATUS`` and the counter
-snapshot read 0 until the first request completes, apart from the bits
-that come through the status synchronizers.
+reset is never taken for a new request. The counter snapshot reads 0
+until the first request completes.
 
 Throughput
 ----------
@@ -515,7 +533,9 @@ Clocks and timing budget
 ------------------------
 
 ``clk`` is timed at 13.333 ns at ss, 1.60 V, 100 C, with 0.4 ns of setup
-uncertainty, and ``hclk`` at 20 ns with 0.6 ns. Hold is checked at the
+uncertainty, and ``hclk`` at 20 ns with 0.6 ns. ``hclk`` may stop while
+``clk`` runs. The core then carries on, and the fabric records no event for
+a busy bit that rises and falls while ``hclk`` is stopped. Hold is checked at the
 fast corner with 50 ps. Cells and nets carry 5% derates early and late, and
 the SRAMs 10%, because they have a typical view only. Every figure of an
 SRAM path is therefore an estimate.
