@@ -136,8 +136,15 @@ $(BUILD)/stamps/5_route: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ flow/config.tcl flow/timing.tcl flow/detail_route.tcl $(BUILD)/5_1_grt.odb $(SDC_ALL) \
 	  rounds=$(ROUTE_ITERATIONS)
 
+# The global router's reroute after diode insertion can stop with GRT-0183 (heap underflow), a known fault of
+# its incremental 3D maze routing (runs/route_first_pass.rst). The stage then runs again with jumpers alone.
 $(BUILD)/5_route.odb: $(BUILD)/stamps/5_route
-	$(call run,5_route,$(OPENROAD) flow/detail_route.tcl)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_route.log 2>&1 || \
+	{ grep -q 'GRT-0183' $(BUILD)/logs/5_route.log && mv $(BUILD)/logs/5_route.log $(BUILD)/logs/5_route_diodes.log && \
+	  echo "detailed route: GRT-0183 after diode insertion, again with jumpers alone" && \
+	  ANTENNA_JUMPERS=1 $(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_route.log 2>&1; } || \
+	{ tail -n 30 $(BUILD)/logs/5_route.log; exit 1; }
 	cat $(BUILD)/reports/5_route_summary.txt
 
 # repair on the routed database: sizing and hold buffers on extracted parasitics, the changed nets routed again

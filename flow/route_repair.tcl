@@ -139,6 +139,21 @@ puts [format "route repair: setup after sizing %.3f ns" [sta::worst_slack -corne
 set delayed [delay_clk_inputs route_hold 0.2]
 puts "route repair: $delayed clk inputs delayed for hold"
 repair_timing -hold -hold_margin 0.05
+
+# reset ports in shift
+# With test_mode high the reset ports drive the asynchronous clears directly, and removal counts from the
+# mean clock arrival, so the synchronizer flops beside the port buffers missed it by up to 0.58 ns at the
+# slow corner (hresetn, global route of route-6). One delay cell after each port buffer gives 0.49 ns there
+# and 0.22 ns at the fast corner, and costs recovery and the functional bound of 13.333 ns nothing that
+# they lack.
+foreach port {rst_n hresetn} {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1} { error "route repair: $port has no single port buffer" }
+  set buffer [get_cells [[[lindex $loads 0] getInst] getName]]
+  set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+    -buffer_name ${port}_removal -net_name ${port}_removal_net
+}
 puts [format "route repair: hold %.3f ns, setup %.3f ns" [sta::worst_slack -corner fast -min] \
   [sta::worst_slack -corner slow -max]]
 
