@@ -97,12 +97,12 @@ dict for {name net} $slow_leaves {
 # a clkdlybuf4s25_2, which brings them to about 0.2 ns ahead, 0.1 ns later at the fast corner. The weaker
 # clkdlybuf4s25_1 gives 0.89 ns of slew on a leaf with a 190 um branch.
 set port_regs {}
-foreach path [find_timing_paths -from [get_ports {acq_* disp_ready}] -path_delay max -corner slow \
+foreach path [find_timing_paths -from [get_ports {acq_* disp_ready scan_in*}] -path_delay max -corner slow \
                 -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {![get_property $pin is_port]} { dict set port_regs [get_full_name [$pin instance]] 1 }
 }
-foreach path [find_timing_paths -to [get_ports {acq_ready disp_valid disp_last disp_data[*] mask_fail irq}] \
+foreach path [find_timing_paths -to [get_ports {acq_ready disp_valid disp_last disp_data[*] mask_fail irq scan_out*}] \
                 -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 100] {
   set pin [get_property $path startpoint]
   if {![get_property $pin is_port]} { dict set port_regs [get_full_name [$pin instance]] 1 }
@@ -113,23 +113,32 @@ set leaves {}
 dict for {pin corners} $arrivals {
   set name [get_full_name [$pin instance]]
   if {![dict exists $port_regs $name] || [dict get $corners slow] > $mean - 0.45e-9} continue
-  dict set leaves [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getName] 1
+  dict lappend leaves [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getName] $pin
 }
+# A register on a clock gate's own output gets the delay buffer in front of its clock pin instead: the chain
+# head of scan_in[0] sat alone on a clone of the mask counters' gate, 0.615 ns ahead in sign-off on route-6.
 set delay_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s25_2]
-foreach name [dict keys $leaves] {
+set gated 0
+dict for {name pins} $leaves {
   set inst [$block findInst $name]
-  if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+  if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $delay_buffer
+  } elseif {[$inst findITerm GCLK] ne "NULL"} {
+    insert_buffer -buffer_cell [$delay_buffer getName] -load_pins $pins -buffer_name port_leaf_delay_$gated \
+      -net_name port_leaf_delay_net_$gated
+    incr gated
+  } else {
     error "route repair: early port registers behind $name, a [[$inst getMaster] getName]"
   }
-  $inst swapMaster $delay_buffer
 }
 puts "route repair: [dict size $port_regs] port registers, [dict size $leaves] leaves delayed ([dict keys $leaves])"
 
 # setup on the worst paths
-# The cells of every path with less than 0.2 ns at the slow corner are sized up while the detail stage's
+# The cells of every path with less than 0.45 ns at the slow corner are sized up while the detail stage's
 # parasitics are still annotated, and every other cell stays as it is: a repair of the whole design sized 140
-# cells on route-3 and its detours lost 3.7 ns (runs/held_route.rst).
-puts "route repair: sizing scope [size_worst_paths 0.2] cells"
+# cells on route-3 and its detours lost 3.7 ns (runs/held_route.rst). The margin covers the gap to sign-off,
+# which read -0.205 ns on route-6r where this session read +0.033 ns after a margin of 0.2.
+puts "route repair: sizing scope [size_worst_paths 0.45] cells"
 puts [format "route repair: setup after sizing %.3f ns" [sta::worst_slack -corner slow -max]]
 
 # hold

@@ -615,6 +615,36 @@ The records below each row explain the runs that changed the flow.
      - 10,984 (sign-off)
      - 460,890
      - 45.4%
+   * - grt-35
+     - main checkout (the flow of 3d75b87 on the RTL of b94a73f)
+     - detailed route stopped in the antenna repair's legalization (DPL-0036)
+     - -8.196 (flow SDC)
+     - -67.1 (flow SDC)
+     - -0.046 (fast)
+     - 5,704
+     - not run
+     - 452,444
+     - 44.0%
+   * - route-6r1
+     - scratch worktree (7566bc7, with the reset delays of 3d605c9), then copied into the main checkout
+     - final and whole sign-off, stopped after 25 checks
+     - -0.205 (sign-off)
+     - -0.287 (sign-off)
+     - passing at every corner (sign-off; +0.028 fast in the flow)
+     - 5,495
+     - about 3,970 (sign-off)
+     - 451,724
+     - 43.9%
+   * - route-6r
+     - main checkout (route-6 with the route-repair stage of 3d605c9 and this record)
+     - final, views and whole sign-off
+     - -0.209 (sign-off)
+     - -0.209 (sign-off)
+     - passing at every corner (sign-off; +0.053 fast in the flow)
+     - 5,495
+     - 3,975 (sign-off)
+     - 451,856
+     - 43.9%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -758,3 +788,9 @@ which swaps two early port leaves for delay buffers, moves slice 5's gather regi
 gate near them, sizes up the cells of the worst setup paths and adds hold cells, and routes the changed nets
 alone. Repair-2 ran the same stage once more on route-5r's own database, and was worse. Eco-9 is ``make eco``
 on route-5r at 14 threads. Record: ``route_repair.rst``.
+
+Grt-35 is the flow of 3d75b87 on the mask-test fix's RTL, from an empty build folder at 14 threads; it spread
+lane 3 of slice 7 along bank 7's read band. Route-6 holds the read bands back from the timing-driven global
+placement with soft blockages (7566bc7), and its detail stage repairs antennas with jumpers alone after the
+router's GRT-0183. Route-6r1 is route-6 through the route-repair stage with a sizing margin of 0.2 ns; route-6r
+adds the scan ports' early registers and a margin of 0.45 ns. Record: ``route6.rst``.
