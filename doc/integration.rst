@@ -55,24 +55,24 @@ it. The figures so far are listed below.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 3.062 ns
-     - 1.726 ns
-     - 1.114 ns
+     - 3.074 ns
+     - 1.719 ns
+     - 1.119 ns
    * - ``hclk``
-     - 2.223 ns
-     - 1.256 ns
-     - 0.810 ns
+     - 2.346 ns
+     - 1.325 ns
+     - 0.849 ns
 
 These are sign-off's figures at the port registers of the base revision
-as the flow builds it with its route-repair stage (route-5r), with the 5%
-derate; route-5 without the stage gave the same means. In release
+as the flow builds it with its route-repair stage (route-6r), with the 5%
+derate. On route-5r they were 3.062, 1.726 and 1.114 ns on ``clk`` and
+2.223, 1.256 and 0.810 ns on ``hclk``. In release
 1.0 (route-3) they were 2.946, 1.652 and 1.075 ns on ``clk`` and 2.144,
-1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-9) keeps the base's
-tree; its means are 3.074, 1.731 and 1.116 ns on ``clk`` and 2.253, 1.270
-and 0.817 ns on ``hclk``, the ECO's own cells and wires moving them by at
-most 30 ps. Port budgets count from these means. On
-route-5r the ``clk`` arrivals at the 5,226 register clock pins reach
-3.672 ns at most, over the 3.5 ns limit (mean 3.059 ns on the views' own
+1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-10) keeps the base's
+tree; its mean on ``clk`` at ss_100C_1v60 is 3.085 ns, the ECO's own
+cells and wires moving it by 11 ps. Port budgets count from these means. On
+route-6r the ``clk`` arrivals at the 5,333 register clock pins reach
+3.767 ns at most, over the 3.5 ns limit (mean 3.062 ns on the views' own
 extraction, without derate; the routed-stage check). The layout still holds
 detailed-route violations, so the figures will move once the routing is
 clean. Figures at the SRAM clock pins are estimates, since the macro has a
@@ -118,7 +118,10 @@ drive the flops. Either reset may be asserted alone.
 In ``func`` the reset ports have no budget. They are timed from an input
 delay of 0 with a bound of one core period (13.333 ns) and no hold check,
 because release is resynchronized inside. In ``shift`` the synchronizers
-are bypassed, and the reset ports are timed like every other port.
+are bypassed, and the reset ports are timed like every other port, with
+recovery and removal checked against their 10 ns budget. A delay cell
+after each reset port buffer holds removal there (+0.366 ns at worst on
+route-6r, ``hresetn`` at ff_n40C_1v95).
 
 Port timing
 -----------
@@ -208,13 +211,14 @@ and wire delay. A neighbour clocked late loses setup margin on the block's
 inputs and must cover hold on the block's outputs with wire delay.
 
 The block holds its own port registers within 0.5 ns of the mean in
-``func`` and 1.2 ns in ``shift``. On route-5r the ``clk`` port registers
-spread 0.487 ns at ss_100C_1v60 in ``func``
-(``u_readout/fifo_data[8][29]_reg`` at 3.549 ns against the mean of
-3.062 ns), and less at the other corners and in ``shift``; the ``hclk``
-ones spread 0.489 ns against 0.6. The route-repair stage delays two port
-leaves of the acquisition column bases, which route-5 had 0.515 ns ahead
-of the mean (``runs/route_repair.rst``). The Liberty views are written with propagated clocks, so
+``func`` and 1.2 ns in ``shift``. On route-6r the ``clk`` port registers
+spread 0.453 ns at ss_100C_1v60 in ``func`` (``u_readout/disp_last_reg``
+at 3.526 ns against the mean of 3.074 ns) and 1.193 ns in ``shift``,
+where the reset synchronizer's ``u_core_reset/stage_2_reg`` counts as a
+port register of ``rst_n``; the ``hclk`` ones spread 0.172 ns in
+``func``. The route-repair stage delays port leaves whose registers lie
+more than 0.45 ns ahead of the mean, scan ports included
+(``runs/route_repair.rst``, ``runs/route6.rst``). The Liberty views are written with propagated clocks, so
 their arcs count from the clock pins and include the block's tree.
 
 Pins
@@ -312,8 +316,8 @@ met4 ring, which the met5 straps cross and join on its west and east bars.
 The cell rails are on met1, 0.48 um wide.
 
 The static drop may be at most 3% of 1.8 V (54 mV) on each rail, at the
-workload's power plus 12 mW for each SRAM. On route-5r it was 7.85 mV
-(0.44%) at 181.7 mW in all (release 1.0: 7.87 mV at 182.1 mW). These figures are estimates, since the SRAM has typical-only
+workload's power plus 12 mW for each SRAM. On route-6r it was 7.74 mV
+(0.43%) at 182.4 mW in all (release 1.0: 7.87 mV at 182.1 mW). These figures are estimates, since the SRAM has typical-only
 views.
 
 Layers
@@ -442,8 +446,8 @@ committed under ``views/base`` and ``views/eco``, and sign-off's rebuilt
 check holds them to a fresh ``make views``. ``make views-copy`` copies
 them there from the build folder of the revision. GDS, netlist, SPEF and
 SDC views are built, never committed. ``views/base`` holds the views of
-route-5r, and ``views/eco`` those of eco-9, the ECO database that ``make
-eco`` makes from route-5r with its held route (``runs/route_repair.rst``);
+route-6r, and ``views/eco`` those of eco-10, the ECO database that ``make
+eco`` makes from route-6r with its held route (``runs/route6.rst``);
 sign-off's rebuilt check passes on both.
 
 For an early abstract, ``make views-lef views-verilog views-lib views-sdc
@@ -461,35 +465,39 @@ says so, on the sign-off command's verdict SIGNOFF PASS. The items below
 stand in ``signoff/pending`` or in the README's open items. Route-1 figures
 are on the earlier floorplan.
 
-* Layout. Route-5r (route-3's floorplan with the scan chains stitched by
-  region, and the route-repair stage) leaves 3,618 violations in sign-off's
-  routing count (met1 and met2 shorts and spacing) and 194 antenna nets,
-  from 5,243 units of global-route overflow over the middle macro column.
-  DRC fails 9 rules, and LVS finds 95 shorts and 4,805 places where a
-  wire touches an SRAM's inner met1. Release 1.0 (route-3) had 5,329
-  violations in sign-off's count.
-* Timing. Setup WNS -2.094 ns at ss_100C_1v60 on 29 endpoints, on wires
-  detoured round the violations, after the route-repair stage has sized
-  up the cells of those paths. Hold passes at every corner.
+* Layout. Route-6r (route-3's floorplan with the scan chains stitched by
+  region, the read bands held back from global placement, and the
+  route-repair stage) leaves 3,975 violations in sign-off's routing count
+  (met1 and met2 shorts and spacing) and 531 antenna nets, from 5,495
+  units of global-route overflow over the middle macro column. DRC fails
+  11 of 14 rules, and LVS finds 58 shorts and 9,782 places where a wire
+  touches an SRAM's inner met1. Route-5r had 3,618 violations and release
+  1.0 (route-3) 5,329.
+* Timing. Setup WNS -0.209 ns at ss_100C_1v60 on one endpoint (slice 5's
+  sweep factor into a lane result), after the route-repair stage has sized
+  up the cells of every path below 0.45 ns. Hold passes at every corner,
+  and so do recovery and removal from the reset ports in ``shift``.
 * Clocks. The port-register spread and the clock-pin slew pass; the
-  routed maximum insertion is 3.672 ns against 3.5 ns.
-* Electrical. 3,444 pins over the 0.75 ns slew limit at ss_100C_1v60; the
-  mask RAM's ``dout0`` drives up to 172.1 fF and two of bank 0's ``dout1``
-  bits up to 179.9 fF against 27.56 fF.
-* Views. The LEF and Liberty views of route-5r are committed although
+  routed maximum insertion is 3.767 ns against 3.5 ns.
+* Electrical. 2,531 pins over the 0.75 ns slew limit at ss_100C_1v60; the
+  mask RAM's ``dout0`` drives up to 87.9 fF against 27.56 fF, and six
+  repair buffers drive up to 443.6 fF against 353.4 fF.
+* Views. The LEF and Liberty views of route-6r are committed although
   361 of its drivers lack full parasitics (the nets that the router
   leaves open); the arcs through those nets are approximate. They carry
-  neither the SDC's 5% derate nor a driving cell on the inputs: at
-  ss_100C_1v60 their clock-to-output arcs are up to 0.63 ns shorter than
-  the block's own timing with both (``runs/route_repair.rst``), so the top
-  applies its own drivers and derates.
+  neither the SDC's 5% derate nor a driving cell on the inputs: on
+  route-5r their clock-to-output arcs were up to 0.63 ns shorter than
+  the block's own timing with both at ss_100C_1v60
+  (``runs/route_repair.rst``), so the top applies its own drivers and
+  derates.
 * The ECO revision inherits the base's layout and its open items. Its
-  views and figures are eco-9's, made from route-5r
-  (``runs/route_repair.rst``): every moved port within the ECO's budgets
-  (``disp_ready`` +0.155 ns of slack on the flow's extraction), hold and
-  clocks passing at every corner, setup -2.210 ns on the base's paths,
-  314 cells changed (0.72%), and 10,984 violations in sign-off's count
-  after its held route, against the base's 3,618.
-* Four mutants survive sign-off's bench run, above the bars of 26 of 30
-  and 14 of 20. Two of them are proved to change no output by
-  ``make mutant-proofs``.
+  views and figures are eco-10's, made from route-6r
+  (``runs/route6.rst``): every moved port within the ECO's budgets
+  (``disp_ready`` +0.156 ns of slack on the flow's extraction), setup and
+  hold passing at every corner, 272 cells changed (0.69%), 8,840
+  violations in sign-off's count after its held route, against the base's
+  3,975, and the ``shift`` spread of the ``clk`` port registers at
+  1.204 ns against 1.2 ns.
+* Three mutants survive route-6r's sign-off bench run (28 of 30 and 19
+  of 20 caught, above the bars of 26 of 30 and 14 of 20). One of them is
+  proved to change no output by ``make mutant-proofs``.

@@ -186,7 +186,41 @@ foreach inst $held_insts { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 
 # hold at the clk inputs
-set delayed [delay_clk_inputs eco_hold 0.2]
+# A delay cell goes in front of those loads of a clk input's port buffer that lie on a hold path below 0.2 ns
+# at the fast corner, and only where the setup path through the load has room for it. Delaying every load of
+# the port, as the base's route repair does, took acq_valid from +0.645 to -0.702 ns against its budget on
+# eco-10's first pass, since the setup repair had sized its port buffer up.
+set delayed 0
+foreach port [get_ports $::clk_hold_ports] {
+  set paths [find_timing_paths -from $port -path_delay min -corner fast -slack_max 0.2 -group_path_count 1000 \
+               -endpoint_path_count 1]
+  if {$paths eq ""} continue
+  set loads [[[$block findBTerm [get_full_name $port]] getNet] getITerms]
+  if {[llength $loads] != 1} { error "eco: [get_full_name $port] has no single port buffer" }
+  set buffer [get_cells [[[lindex $loads 0] getInst] getName]]
+  set buffer_net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+  set short {}
+  set tight 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
+      if {[get_full_name [get_nets -of_objects $pin]] ne $buffer_net} continue
+      set setup [find_timing_paths -through $pin -path_delay max -corner slow -group_path_count 1]
+      if {$setup ne "" && [get_property $setup slack] < 1.6} {
+        incr tight
+      } else {
+        dict set short [get_full_name $pin] $pin
+      }
+      break
+    }
+  }
+  if {$tight} { puts "eco: [get_full_name $port] keeps $tight hold paths below 0.2 ns, whose loads have no setup room" }
+  if {[dict size $short] == 0} continue
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [dict values $short] \
+    -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed
+  incr delayed
+}
 puts "eco: $delayed clk inputs delayed for hold"
 
 # changed cells

@@ -645,6 +645,26 @@ The records below each row explain the runs that changed the flow.
      - 3,975 (sign-off)
      - 451,856
      - 43.9%
+   * - eco-10a
+     - main checkout (eco-9's flow on route-6r)
+     - ECO final; stopped during its views when acq_valid's hold delay was found to break its budget
+     - -0.702 on acq_valid against its ECO budget (flow)
+     - not measured
+     - +0.527 (clk inputs, flow)
+     - not measured
+     - not run
+     - not measured
+     - not measured
+   * - eco-10
+     - main checkout (eco-10a with the hold delay only in front of loads with setup room)
+     - ECO final, views and whole sign-off; eco-count PASS (0.69%), ``make REVISION=eco checks`` 0 failed
+     - +0.029 (sign-off)
+     - 0.0 (sign-off)
+     - +0.064 (ff, sign-off)
+     - not measured
+     - 8,840 (sign-off)
+     - not measured
+     - 44.1%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -794,3 +814,7 @@ lane 3 of slice 7 along bank 7's read band. Route-6 holds the read bands back fr
 placement with soft blockages (7566bc7), and its detail stage repairs antennas with jumpers alone after the
 router's GRT-0183. Route-6r1 is route-6 through the route-repair stage with a sizing margin of 0.2 ns; route-6r
 adds the scan ports' early registers and a margin of 0.45 ns. Record: ``route6.rst``.
+
+Eco-10 is ``make eco`` on route-6r at 14 threads. Its first pass (eco-10a) delayed every load of
+``acq_valid``'s port buffer for hold and missed that input's budget; ``flow/eco.tcl`` now delays only the
+loads on short hold paths whose setup path has 1.6 ns of room. Record: ``route6.rst``.

@@ -111,6 +111,38 @@ passes by 7 ps: in shift the reset synchronizer's flops count as port registers 
 ``u_core_reset/stage_2_reg`` is clocked 1.193 ns before the mean at ss_100C_1v60. The antenna count is
 the price of the jumpers-only repair.
 
+ECO of route-6r (eco-10)
+------------------------
+
+``make eco THREADS=14`` on route-6r first delayed ``acq_valid`` for hold: the setup repair had sized its
+port buffer up, its hold fell below the 0.2 ns margin, and the delay cell went in front of every load of the
+port buffer. The routed input then missed its ECO budget::
+
+    eco: routed   acq_inputs    slack  -0.702 ns  acq_valid to u_ingest/beat[0][62]_reg/D
+
+``flow/eco.tcl`` now puts the delay only in front of the loads that lie on a hold path below 0.2 ns and
+whose setup path through the load has 1.6 ns of room (a dlygate4sd3_1 takes about 1.4 ns at the slow
+corner). The rerun still delayed part of ``acq_valid``'s loads, those with setup room:
+
+=========================  ============  ============
+routed port slack (flow)   eco-10a       eco-10
+=========================  ============  ============
+acq_inputs                 -0.702 ns     +0.640 ns
+acq_ready                  +5.269 ns     +5.235 ns
+disp_ready                 +0.134 ns     +0.156 ns
+disp_outputs               +3.262 ns     +3.390 ns
+clk_hold                   +0.527 ns     +0.368 ns
+=========================  ============  ============
+
+Eco-10 changes 272 cells (0.69%). Its whole ECO sign-off (``make eco-signoff SIGNOFF_JOBS=10``, 13 min)
+gives SIGNOFF FAIL: setup passes (+0.029 ns), so the ECO's pending setup row had nothing under it and was
+removed; the ``shift`` spread of the ``clk`` port registers is 1.204 ns against 1.2 (the base: 1.193 ns),
+on ``u_core_reset/stage_2_reg``, a port register of ``rst_n`` in ``shift`` that the route-repair stage does
+not treat as one; and record held figures of eco-9. Routing has 8,840 violations in sign-off's count, 513
+antenna nets, 15 of 18 DRC rules fail, and LVS finds 70 shorts and 19,489 macro-edge places. The spread now
+has a pending row. Adding the reset ports to the route-repair stage's early port registers would delay
+that leaf; it needs a new base, ECO and both sign-offs, and was not run.
+
 Not checked
 -----------
 

@@ -21,21 +21,21 @@ gladstone_pme,timed_endpoints,30562
 gladstone_pme,wire_length_um,2.49394e+06
 gladstone_pme-eco,bench_concurrent_readout_cycles,2047
 gladstone_pme-eco,bench_ingest_cycles,2040
-gladstone_pme-eco,bench_power_from_ns,140878
-gladstone_pme-eco,bench_power_to_ns,232528
+gladstone_pme-eco,bench_power_from_ns,130598
+gladstone_pme-eco,bench_power_to_ns,222208
 gladstone_pme-eco,bench_readout_cycles,2047
 gladstone_pme-eco,bench_sweep_cycles,518
 gladstone_pme-eco,cell_area_um2,448893
 gladstone_pme-eco,core_area_um2,3.57683e+06
 gladstone_pme-eco,die_area_um2,3.61959e+06
 gladstone_pme-eco,die_aspect,1.62915
-gladstone_pme-eco,excepted_endpoints,5412
+gladstone_pme-eco,excepted_endpoints,1904
 gladstone_pme-eco,exceptions,8
-gladstone_pme-eco,hold_slack_ns,0.074776
+gladstone_pme-eco,hold_slack_ns,0.064118
 gladstone_pme-eco,max_delays_ns,53.333
 gladstone_pme-eco,period_ns,13.333
 gladstone_pme-eco,power_mw,182.233
-gladstone_pme-eco,setup_slack_ns,-2.2102
-gladstone_pme-eco,synth_cells,30835
-gladstone_pme-eco,timed_endpoints,29840
+gladstone_pme-eco,setup_slack_ns,0.028942
+gladstone_pme-eco,synth_cells,31480
+gladstone_pme-eco,timed_endpoints,30562
 gladstone_pme-eco,wire_length_um,2.63859e+06

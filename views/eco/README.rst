@@ -22,18 +22,17 @@ here. Sign-off's rebuilt check holds each file to the one just built.
      - Liberty timing model, ``func``, fast corner
 
 The files here are generated: ``scripts/views.tcl`` wrote them, run by
-``OPEN_DRIVERS=361 make REVISION=eco views-lef views-lib`` on eco-9, the
-ECO database that ``make eco`` makes from route-5r with its held route
-(``runs/route_repair.rst``). That database is not signed off (SIGNOFF OPEN):
-it holds the detailed router's unresolved violations, and 361 drivers lack
+``OPEN_DRIVERS=361 make REVISION=eco views-lef views-lib`` on eco-10, the
+ECO database that ``make eco`` makes from route-6r with its held route
+(``runs/route6.rst``). That database is not signed off: it holds the detailed router's unresolved violations, and 361 drivers lack
 full parasitics, so the Liberty arcs through those nets are approximate,
 and the logs of the Liberty views say TRIAL ONLY. They were copied with
 ``make views-copy REVISION=eco ACCEPT_OPEN=1`` so that the top has the
 block's abstract and arcs while the block's routing stays open. The
 Liberty arcs carry neither the SDC's 5% derate nor a driving cell on the
-inputs; the top applies its own. Under the same conditions they agree
-with the block's own timing within 0.044 ns at seven ports; with the
-SDC's, the clock-to-output arcs are 0.13 to 0.66 ns shorter
-(``runs/route_repair.rst``, Views).
+inputs; the top applies its own. Their agreement with the block's own
+timing was measured on eco-9 (within 0.044 ns at seven ports,
+``runs/route_repair.rst``, Views) and has not been measured again on
+eco-10.
 
 The GDS, netlist, SPEF and SDC views are built, never committed.
