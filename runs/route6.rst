@@ -148,3 +148,9 @@ Not checked
 
 The soft blockages were judged at global route and by the routed result of one netlist. Whether route-3's
 or route-5's netlist would now route better with them was not run.
+
+The record-end order trials in ``test=ratio_compare`` have known limits. Case C relies on one request
+carrying both the MIN_RECORDS write and the COMMAND. PIX_HITS is only held to a range when the request comes
+first, since its counts arrive column by column. The spacing D moves in steps of the hclk edges, each D is
+tried once at one seed, and the monitor's exact flag checks are relaxed from the request until its snapshot
+gives the order.
