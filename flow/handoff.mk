@@ -36,7 +36,7 @@ VIEW_RUN    = mkdir -p $(VIEWS)/logs && { ODB=$(FINAL_ODB) OUT=$@ $(2) $(OPENROA
               || { tail -n 30 $(VIEWS)/logs/$(1).log; exit 1; }; }
 
 .PHONY: views views-lef views-lib views-verilog views-spef views-sdc views-copy signoff signoff-run checks \
-        scan-shift xcheck mutant-proofs final-check
+        scan-shift xcheck mutant-proofs final-check macro-drc
 
 views: $(VIEW_FILES)
 views-lef: $(VIEWS)/$(DESIGN).lef
@@ -109,9 +109,20 @@ final-check: $(call SPEF_INPUT,ss_100C_1v60)
 	  grep -q "^final check" $(BUILD)/logs/final_check.log || echo "final check: FAIL, no verdict, see $(BUILD)/logs/final_check.log" ; \
 	  exit $$status
 
+# Sign-off's drc takes the SRAMs as black boxes, so a wire or via that the router leaves inside one, where
+# the GDS merges it with the macro's own metal, goes unseen there. This runs the kit's deck on the SRAMs as
+# placed, with the top's shapes over them, and counts the markers inside their outlines.
+KIT_DRC_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/sky130A_mr.drc
+SRAM_COUNT   := 9
+
+macro-drc: $(FINAL_GDS)
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/macro_drc.py $(FINAL_GDS) --macro $(SRAM) --count $(SRAM_COUNT) --deck $(KIT_DRC_DECK) \
+	  --threads $(THREADS) --out $(CHECKS_DIR)/macro_drc_$(REVISION)
+
 checks:
 	@failed=0 ; \
-	for check in scan-shift xcheck mutant-proofs final-check ; do \
+	for check in scan-shift xcheck mutant-proofs final-check macro-drc ; do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)) ; \
 	done ; \
 	echo "checks: $$failed failed" ; [ $$failed -eq 0 ]

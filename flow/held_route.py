@@ -135,18 +135,78 @@ def over_changed(shape):
     return False
 
 
+# Nets across an SRAM are routed as well. The base's detailed route leaves some of its unresolved violations
+# inside an SRAM's obstructions, and there the GDS joins the wire to the macro's inner metal: merged via
+# cuts, via spacing below 0.2 um, and the inner met1 counted into the net's antenna area. A held net with a
+# shape closer to an obstruction on its layer than that layer's spacing is released.
+macro_boxes = {}
+for inst in block.getInsts():
+    if not inst.getMaster().isBlock():
+        continue
+    # the SWIG wrapper takes no Rect into dbTransform.apply, so the floorplan's four orientations are mapped here
+    master = inst.getMaster()
+    orient = inst.getOrient()
+    if orient not in ("R0", "MX", "MY", "R180"):
+        fail(f"SRAM {inst.getName()} in orientation {orient}")
+    outline = inst.getBBox()
+    for obstruction in master.getObstructions():
+        layer = obstruction.getTechLayer()
+        if layer is None or layer.getType() != "ROUTING":
+            continue
+        x1, y1, x2, y2 = obstruction.xMin(), obstruction.yMin(), obstruction.xMax(), obstruction.yMax()
+        if orient in ("MY", "R180"):
+            x1, x2 = master.getWidth() - x2, master.getWidth() - x1
+        if orient in ("MX", "R180"):
+            y1, y2 = master.getHeight() - y2, master.getHeight() - y1
+        margin = layer.getSpacing() - 5
+        area = (outline.xMin() + x1 - margin, outline.yMin() + y1 - margin,
+                outline.xMin() + x2 + margin, outline.yMin() + y2 + margin)
+        for bx in range(area[0] // bucket, area[2] // bucket + 1):
+            for by in range(area[1] // bucket, area[3] // bucket + 1):
+                macro_boxes.setdefault((layer.getName(), bx, by), []).append(area)
+
+
+def box_in_macro(layer_name, x1, y1, x2, y2):
+    for bx in range(x1 // bucket, x2 // bucket + 1):
+        for by in range(y1 // bucket, y2 // bucket + 1):
+            for ax1, ay1, ax2, ay2 in macro_boxes.get((layer_name, bx, by), ()):
+                if x1 < ax2 and ax1 < x2 and y1 < ay2 and ay1 < y2:
+                    return True
+    return False
+
+
+def in_macro(shape):
+    if shape[0] == "box":
+        return box_in_macro(shape[1].getName(), *shape[2:])
+    x, y = shape[2], shape[3]
+    for box in shape[1].getBoxes():
+        layer = box.getTechLayer()
+        if layer is not None and box_in_macro(layer.getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(),
+                                              y + box.yMax()):
+            return True
+    return False
+
+
 released = set()
+across_macros = 0
 for net in block.getNets():
     wire = net.getWire()
     if net.getName() in routed or net.isSpecial() or wire is None:
         continue
-    if any(over_changed(shape) for shape in wire_shapes(wire)):
+    shapes = wire_shapes(wire)
+    if any(over_changed(shape) for shape in shapes):
         released.add(net.getName())
         odb.dbWire.destroy(wire)
+    elif any(in_macro(shape) for shape in shapes):
+        released.add(net.getName())
+        odb.dbWire.destroy(wire)
+        across_macros += 1
 names.extend(sorted(released))
 routed |= released
 print(f"held route: {sum(len(v) for v in changed.values())} changed-cell boxes in buckets, "
-      f"{len(released)} nets over them released")
+      f"{len(released) - across_macros} nets over them released")
+print(f"held route: {sum(len(v) for v in macro_boxes.values())} SRAM obstruction boxes in buckets, "
+      f"{across_macros} nets across them released")
 
 # held nets: wires to special wires
 held = 0
@@ -205,6 +265,11 @@ for command in (
     print(f"held route: {command}")
     # An error in the command would otherwise print and go on.
     design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ puts \"held route: $message\"; exit 1 }}")
+
+still_across = [name for name in names if block.findNet(name).getWire() is not None
+                and any(in_macro(shape) for shape in wire_shapes(block.findNet(name).getWire()))]
+print(f"held route: {len(still_across)} routed nets across SRAM obstructions "
+      f"{' '.join(still_across[:20])}")
 
 # splice: each routed net's wire into the checkpoint
 
