@@ -55,24 +55,25 @@ it. The figures so far are listed below.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 3.074 ns
-     - 1.719 ns
-     - 1.119 ns
+     - 3.076 ns
+     - 1.720 ns
+     - 1.120 ns
    * - ``hclk``
-     - 2.346 ns
-     - 1.325 ns
-     - 0.849 ns
+     - 2.497 ns
+     - 1.413 ns
+     - 0.910 ns
 
 These are sign-off's figures at the port registers of the base revision
-as the flow builds it with its route-repair stage (route-6r), with the 5%
-derate. On route-5r they were 3.062, 1.726 and 1.114 ns on ``clk`` and
+as the flow builds it with its route-repair stage (route-6s), with the 5%
+derate. On route-6r they were 3.074, 1.719 and 1.119 ns on ``clk`` and
+2.346, 1.325 and 0.849 ns on ``hclk``, and on route-5r 3.062, 1.726 and 1.114 ns on ``clk`` and
 2.223, 1.256 and 0.810 ns on ``hclk``. In release
 1.0 (route-3) they were 2.946, 1.652 and 1.075 ns on ``clk`` and 2.144,
-1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-10) keeps the base's
-tree; its mean on ``clk`` at ss_100C_1v60 is 3.085 ns, the ECO's own
-cells and wires moving it by 11 ps. Port budgets count from these means. On
-route-6r the ``clk`` arrivals at the 5,333 register clock pins reach
-3.767 ns at most, over the 3.5 ns limit (mean 3.062 ns on the views' own
+1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-11) keeps the base's
+tree; its mean on ``clk`` at ss_100C_1v60 is 3.086 ns, the ECO's own
+cells and wires moving it by 10 ps. Port budgets count from these means. On
+route-6s the ``clk`` arrivals at the 5,333 register clock pins reach
+3.765 ns at most, over the 3.5 ns limit (mean 3.064 ns on the views' own
 extraction, without derate; the routed-stage check). The layout still holds
 detailed-route violations, so the figures will move once the routing is
 clean. Figures at the SRAM clock pins are estimates, since the macro has a
@@ -211,11 +212,11 @@ and wire delay. A neighbour clocked late loses setup margin on the block's
 inputs and must cover hold on the block's outputs with wire delay.
 
 The block holds its own port registers within 0.5 ns of the mean in
-``func`` and 1.2 ns in ``shift``. On route-6r the ``clk`` port registers
-spread 0.453 ns at ss_100C_1v60 in ``func`` (``u_readout/disp_last_reg``
-at 3.526 ns against the mean of 3.074 ns) and 1.193 ns in ``shift``,
+``func`` and 1.2 ns in ``shift``. On route-6s the ``clk`` port registers
+spread 0.451 ns at ss_100C_1v60 in ``func`` (``u_readout/disp_last_reg``
+at 3.527 ns against the mean of 3.076 ns) and 1.190 ns in ``shift``,
 where the reset synchronizer's ``u_core_reset/stage_2_reg`` counts as a
-port register of ``rst_n``; the ``hclk`` ones spread 0.172 ns in
+port register of ``rst_n``; the ``hclk`` ones spread 0.247 ns in
 ``func``. The route-repair stage delays port leaves whose registers lie
 more than 0.45 ns ahead of the mean, scan ports included
 (``runs/route_repair.rst``, ``runs/route6.rst``). The Liberty views are written with propagated clocks, so
@@ -328,6 +329,15 @@ straps. Above the block the top can therefore use met5 alone, in the 12.0
 um gaps between the straps, running east to west. The block's extraction
 sees no wiring above it, so top-level met5 over the block is not in the
 block's timing and must be checked at the top.
+
+The flow reads a run-time copy of the SRAM's LEF in which each of its 59
+input pins has an ANTENNAGATEAREA of 0.06, since the kit's abstract has
+none. Every signal input of the cell library's LEF carries its own. Over
+each SRAM, met1 and met2 are obstructed whole and met3 and met4 nearly so,
+and a wire that the router leaves there joins the macro's inner metal in
+the GDS. ``make checks`` runs ``macro-drc``, the kit's KLayout deck on the
+GDS cut round the SRAMs, for the faults of that kind that sign-off's drc,
+which takes the macros as black boxes, does not show.
 
 Scan and test
 -------------
@@ -446,8 +456,8 @@ committed under ``views/base`` and ``views/eco``, and sign-off's rebuilt
 check holds them to a fresh ``make views``. ``make views-copy`` copies
 them there from the build folder of the revision. GDS, netlist, SPEF and
 SDC views are built, never committed. ``views/base`` holds the views of
-route-6r, and ``views/eco`` those of eco-10, the ECO database that ``make
-eco`` makes from route-6r with its held route (``runs/route6.rst``);
+route-6s, and ``views/eco`` those of eco-11, the ECO database that ``make
+eco`` makes from route-6s with its held route (``runs/route6s.rst``);
 sign-off's rebuilt check passes on both.
 
 For an early abstract, ``make views-lef views-verilog views-lib views-sdc
@@ -465,24 +475,27 @@ says so, on the sign-off command's verdict SIGNOFF PASS. The items below
 stand in ``signoff/pending`` or in the README's open items. Route-1 figures
 are on the earlier floorplan.
 
-* Layout. Route-6r (route-3's floorplan with the scan chains stitched by
+* Layout. Route-6s (route-3's floorplan with the scan chains stitched by
   region, the read bands held back from global placement, and the
-  route-repair stage) leaves 3,975 violations in sign-off's routing count
-  (met1 and met2 shorts and spacing) and 531 antenna nets, from 5,495
+  route-repair stage) leaves 3,211 violations in sign-off's routing count
+  (met1 and met2 shorts and spacing) and 539 antenna nets, from 5,495
   units of global-route overflow over the middle macro column. DRC fails
-  11 of 14 rules, and LVS finds 58 shorts and 9,782 places where a wire
-  touches an SRAM's inner met1. Route-5r had 3,618 violations and release
-  1.0 (route-3) 5,329.
-* Timing. Setup WNS -0.209 ns at ss_100C_1v60 on one endpoint (slice 5's
+  10 of 13 rules, and LVS finds 58 shorts and 9,317 places where a wire
+  touches an SRAM's inner met1. Inside the SRAM outlines the kit's deck
+  finds 2,060 markers (``macro-drc``), four via1 cuts merged with the
+  macro's own among them, on 55 nets that still cross an SRAM. Route-6r
+  had 3,975 violations and release 1.0 (route-3) 5,329.
+* Timing. Setup WNS -0.213 ns at ss_100C_1v60 on one endpoint (slice 5's
   sweep factor into a lane result), after the route-repair stage has sized
   up the cells of every path below 0.45 ns. Hold passes at every corner,
   and so do recovery and removal from the reset ports in ``shift``.
 * Clocks. The port-register spread and the clock-pin slew pass; the
-  routed maximum insertion is 3.767 ns against 3.5 ns.
-* Electrical. 2,531 pins over the 0.75 ns slew limit at ss_100C_1v60; the
-  mask RAM's ``dout0`` drives up to 87.9 fF against 27.56 fF, and six
-  repair buffers drive up to 443.6 fF against 353.4 fF.
-* Views. The LEF and Liberty views of route-6r are committed although
+  routed maximum insertion is 3.765 ns against 3.5 ns.
+* Electrical. 2,534 pins over the 0.75 ns slew limit at ss_100C_1v60; the
+  mask RAM's ``dout0`` drives up to 86.1 fF against 27.56 fF at
+  tt_025C_1v80, and six repair buffers drive up to 443.7 fF against
+  353.4 fF.
+* Views. The LEF and Liberty views of route-6s are committed although
   361 of its drivers lack full parasitics (the nets that the router
   leaves open); the arcs through those nets are approximate. They carry
   neither the SDC's 5% derate nor a driving cell on the inputs: on
@@ -491,13 +504,14 @@ are on the earlier floorplan.
   (``runs/route_repair.rst``), so the top applies its own drivers and
   derates.
 * The ECO revision inherits the base's layout and its open items. Its
-  views and figures are eco-10's, made from route-6r
-  (``runs/route6.rst``): every moved port within the ECO's budgets
-  (``disp_ready`` +0.156 ns of slack on the flow's extraction), setup and
-  hold passing at every corner, 272 cells changed (0.69%), 8,840
+  views and figures are eco-11's, made from route-6s
+  (``runs/route6s.rst``): every moved port within the ECO's budgets
+  (``disp_ready`` +0.259 ns of slack on the flow's extraction), setup and
+  hold passing at every corner, 272 cells changed (0.69%), 8,535
   violations in sign-off's count after its held route, against the base's
-  3,975, and the ``shift`` spread of the ``clk`` port registers at
-  1.204 ns against 1.2 ns.
-* Three mutants survive route-6r's sign-off bench run (28 of 30 and 19
+  3,211, 4,616 ``macro-drc`` markers inside the SRAM outlines, and the
+  ``shift`` spread of the ``clk`` port registers at 1.202 ns against
+  1.2 ns.
+* Three mutants survive route-6s's sign-off bench run (28 of 30 and 19
   of 20 caught, above the bars of 26 of 30 and 14 of 20). One of them is
   proved to change no output by ``make mutant-proofs``.

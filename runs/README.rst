@@ -818,3 +818,8 @@ adds the scan ports' early registers and a margin of 0.45 ns. Record: ``route6.r
 Eco-10 is ``make eco`` on route-6r at 14 threads. Its first pass (eco-10a) delayed every load of
 ``acq_valid``'s port buffer for hold and missed that input's budget; ``flow/eco.tcl`` now delays only the
 loads on short hold paths whose setup path has 1.6 ns of room. Record: ``route6.rst``.
+
+Route-6s is route-6r's detailed route through the route-repair stage of the held route that also routes
+again every net left across an SRAM's obstructions, built with ``make final THREADS=14``; route-6r was built
+again for it in a scratch worktree of e12d550. Eco-11 is ``make eco THREADS=10`` on route-6s. Record:
+``route6s.rst``.

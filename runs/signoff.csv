@@ -11,31 +11,31 @@ gladstone_pme,die_area_um2,3.63306e+06
 gladstone_pme,die_aspect,1.62926
 gladstone_pme,excepted_endpoints,1904
 gladstone_pme,exceptions,8
-gladstone_pme,hold_slack_ns,0.066294
+gladstone_pme,hold_slack_ns,0.049488
 gladstone_pme,max_delays_ns,53.333
 gladstone_pme,period_ns,13.333
-gladstone_pme,power_mw,182.364
-gladstone_pme,setup_slack_ns,-0.209116
+gladstone_pme,power_mw,182.372
+gladstone_pme,setup_slack_ns,-0.212788
 gladstone_pme,synth_cells,31480
 gladstone_pme,timed_endpoints,30562
-gladstone_pme,wire_length_um,2.49394e+06
+gladstone_pme,wire_length_um,2.49442e+06
 gladstone_pme-eco,bench_concurrent_readout_cycles,2047
 gladstone_pme-eco,bench_ingest_cycles,2040
 gladstone_pme-eco,bench_power_from_ns,130598
 gladstone_pme-eco,bench_power_to_ns,222208
 gladstone_pme-eco,bench_readout_cycles,2047
 gladstone_pme-eco,bench_sweep_cycles,518
-gladstone_pme-eco,cell_area_um2,448893
-gladstone_pme-eco,core_area_um2,3.57683e+06
-gladstone_pme-eco,die_area_um2,3.61959e+06
-gladstone_pme-eco,die_aspect,1.62915
+gladstone_pme-eco,cell_area_um2,441548
+gladstone_pme-eco,core_area_um2,3.59022e+06
+gladstone_pme-eco,die_area_um2,3.63306e+06
+gladstone_pme-eco,die_aspect,1.62926
 gladstone_pme-eco,excepted_endpoints,1904
 gladstone_pme-eco,exceptions,8
-gladstone_pme-eco,hold_slack_ns,0.064118
+gladstone_pme-eco,hold_slack_ns,0.051004
 gladstone_pme-eco,max_delays_ns,53.333
 gladstone_pme-eco,period_ns,13.333
-gladstone_pme-eco,power_mw,182.233
-gladstone_pme-eco,setup_slack_ns,0.028942
+gladstone_pme-eco,power_mw,182.532
+gladstone_pme-eco,setup_slack_ns,0.030704
 gladstone_pme-eco,synth_cells,31480
 gladstone_pme-eco,timed_endpoints,30562
-gladstone_pme-eco,wire_length_um,2.63859e+06
+gladstone_pme-eco,wire_length_um,2.61688e+06
