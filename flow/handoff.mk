@@ -36,7 +36,7 @@ VIEW_RUN    = mkdir -p $(VIEWS)/logs && { ODB=$(FINAL_ODB) OUT=$@ $(2) $(OPENROA
               || { tail -n 30 $(VIEWS)/logs/$(1).log; exit 1; }; }
 
 .PHONY: views views-lef views-lib views-verilog views-spef views-sdc views-copy signoff signoff-run checks \
-        scan-shift xcheck mutant-proofs final-check macro-drc
+        scan-shift xcheck mutant-proofs final-check macro-drc gds-antenna
 
 views: $(VIEW_FILES)
 views-lef: $(VIEWS)/$(DESIGN).lef
@@ -120,9 +120,22 @@ macro-drc: $(FINAL_GDS)
 	@$(PYTHON) scripts/macro_drc.py $(FINAL_GDS) --macro $(SRAM) --count $(SRAM_COUNT) --deck $(KIT_DRC_DECK) \
 	  --threads $(THREADS) --out $(CHECKS_DIR)/macro_drc_$(REVISION)
 
+# Sign-off's antenna check reads the routed database, where an SRAM is an abstract without its inner metal and
+# gates. This measures the ratio of every net on the GDS, the macros included, step by step as the layers are
+# made (scripts/gds_antenna.py), and names nets and pins from the database's pin shapes.
+ANTENNA_DIR := $(CHECKS_DIR)/gds_antenna_$(REVISION)
+
+gds-antenna: $(FINAL_GDS) $(FINAL_ODB)
+	@mkdir -p $(ANTENNA_DIR)
+	@ODB=$(FINAL_ODB) OUT=$(ANTENNA_DIR)/pins.tsv openroad -python -no_splash -exit scripts/antenna_pins.py \
+	  > $(ANTENNA_DIR)/pins.log 2>&1 || { echo "FAIL  gds antenna: no pin table, see $(ANTENNA_DIR)/pins.log"; exit 1; }
+	@$(PYTHON) scripts/gds_antenna.py $(FINAL_GDS) --pins $(ANTENNA_DIR)/pins.tsv --tlef $(TECH_LEF) \
+	  --threads $(THREADS) --name $(REVISION) --out $(ANTENNA_DIR) | tee $(ANTENNA_DIR)/verdict.txt ; \
+	  exit $${PIPESTATUS[0]}
+
 checks:
 	@failed=0 ; \
-	for check in scan-shift xcheck mutant-proofs final-check macro-drc ; do \
+	for check in scan-shift xcheck mutant-proofs final-check macro-drc gds-antenna ; do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)) ; \
 	done ; \
 	echo "checks: $$failed failed" ; [ $$failed -eq 0 ]

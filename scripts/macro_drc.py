@@ -7,6 +7,8 @@ from pathlib import Path
 import klayout.db as db
 import klayout.rdb as rdb
 
+from pending_verdict import verdict
+
 METALS = (67, 68, 69, 70, 71, 72)
 PIN, FILL, DRAWING = 16, 28, 20
 MARGIN_UM = 2.0
@@ -116,19 +118,7 @@ def main():
         print(f"macro drc: {rule}: {len(places)} inside the outlines, at {shown}")
     message = f"macro drc: {len(outlines)} macros of {args.macro}, {total} markers inside their outlines"
 
-    # a known miss stands in signoff/pending under a key without a colon, and a row whose check passes fails
-    pending = Path(__file__).resolve().parent.parent / "signoff" / "pending"
-    keys = [line.split()[0] for line in pending.read_text().splitlines() if line.strip()] if pending.exists() else []
-    listed = PENDING_KEY in keys
-    if total and listed:
-        print(f"OPEN  {message} ({PENDING_KEY} in signoff/pending)")
-    elif total:
-        print(f"FAIL  {message}")
-    elif listed:
-        print(f"FAIL  {message}, but signoff/pending still lists {PENDING_KEY}")
-    else:
-        print(f"pass  {message}")
-    sys.exit(1 if total != 0 and not listed or total == 0 and listed else 0)
+    verdict(total, message, PENDING_KEY)
 
 
 if __name__ == "__main__":
