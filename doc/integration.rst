@@ -337,7 +337,12 @@ each SRAM, met1 and met2 are obstructed whole and met3 and met4 nearly so,
 and a wire that the router leaves there joins the macro's inner metal in
 the GDS. ``make checks`` runs ``macro-drc``, the kit's KLayout deck on the
 GDS cut round the SRAMs, for the faults of that kind that sign-off's drc,
-which takes the macros as black boxes, does not show.
+which takes the macros as black boxes, does not show. It also runs
+``gds-antenna``, which measures the antenna ratio of every net on the GDS
+with the macros' metal and gates, where sign-off's check reads the routed
+database. The detail stage puts antenna diodes only on pins that four or
+fewer bring under the technology LEF's ratio, so some gate inputs carry
+up to four sky130_fd_sc_hd__diode_2 cells beside them.
 
 Scan and test
 -------------
@@ -475,27 +480,29 @@ says so, on the sign-off command's verdict SIGNOFF PASS. The items below
 stand in ``signoff/pending`` or in the README's open items. Route-1 figures
 are on the earlier floorplan.
 
-* Layout. Route-6s (route-3's floorplan with the scan chains stitched by
-  region, the read bands held back from global placement, and the
-  route-repair stage) leaves 3,211 violations in sign-off's routing count
-  (met1 and met2 shorts and spacing) and 539 antenna nets, from 5,495
-  units of global-route overflow over the middle macro column. DRC fails
-  10 of 13 rules, and LVS finds 58 shorts and 9,317 places where a wire
-  touches an SRAM's inner met1. Inside the SRAM outlines the kit's deck
-  finds 2,060 markers (``macro-drc``), four via1 cuts merged with the
-  macro's own among them, on 55 nets that still cross an SRAM. Route-6r
-  had 3,975 violations and release 1.0 (route-3) 5,329.
-* Timing. Setup WNS -0.213 ns at ss_100C_1v60 on one endpoint (slice 5's
+* Layout. Route-7 (route-3's floorplan with the scan chains stitched by
+  region, the read bands held back from global placement, antenna diodes
+  after the jumpers, and the route-repair stage) leaves 3,824 violations
+  in sign-off's routing count (met1 and met2 shorts and spacing) and 367
+  antenna nets, from 5,495 units of global-route overflow over the middle
+  macro column. On the GDS 335 islands on 322 nets are over the antenna
+  ratio (``gds-antenna``). DRC fails 10 of 13 rules, and LVS finds 67
+  shorts and 7,337 places where a wire touches an SRAM's inner met1.
+  Inside the SRAM outlines the kit's deck finds 1,536 markers
+  (``macro-drc``), two via1 cuts merged with the macro's own among them,
+  on 47 nets that still cross an SRAM. Route-6s had 3,211 violations and
+  539 antenna nets, and release 1.0 (route-3) 5,329 violations.
+* Timing. Setup WNS -0.088 ns at ss_100C_1v60 on one endpoint (slice 5's
   sweep factor into a lane result), after the route-repair stage has sized
   up the cells of every path below 0.45 ns. Hold passes at every corner,
   and so do recovery and removal from the reset ports in ``shift``.
 * Clocks. The port-register spread and the clock-pin slew pass; the
-  routed maximum insertion is 3.765 ns against 3.5 ns.
-* Electrical. 2,534 pins over the 0.75 ns slew limit at ss_100C_1v60; the
-  mask RAM's ``dout0`` drives up to 86.1 fF against 27.56 fF at
-  tt_025C_1v80, and six repair buffers drive up to 443.7 fF against
+  routed maximum insertion is 3.696 ns against 3.5 ns.
+* Electrical. 2,557 pins over the 0.75 ns slew limit at ss_100C_1v60; the
+  mask RAM's ``dout0`` drives up to 85.0 fF against 27.56 fF at
+  tt_025C_1v80, and seven other drivers drive up to 443.3 fF against
   353.4 fF.
-* Views. The LEF and Liberty views of route-6s are committed although
+* Views. The LEF and Liberty views of route-7 are committed although
   361 of its drivers lack full parasitics (the nets that the router
   leaves open); the arcs through those nets are approximate. They carry
   neither the SDC's 5% derate nor a driving cell on the inputs: on
@@ -512,6 +519,6 @@ are on the earlier floorplan.
   3,211, 4,616 ``macro-drc`` markers inside the SRAM outlines, and the
   ``shift`` spread of the ``clk`` port registers at 1.202 ns against
   1.2 ns.
-* Three mutants survive route-6s's sign-off bench run (28 of 30 and 19
+* Three mutants survive route-7's sign-off bench run (28 of 30 and 19
   of 20 caught, above the bars of 26 of 30 and 14 of 20). One of them is
   proved to change no output by ``make mutant-proofs``.

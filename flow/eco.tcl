@@ -120,6 +120,27 @@ foreach bterm $moved_pins {
 }
 puts "eco: $moved_buffers port buffers moved to their pins"
 
+# base hold delays at the clk inputs
+# The base's route repair delays every load of a clk input whose hold is short there, which the ECO's budgets
+# cannot carry: route-7's delay after the acq_valid port buffer took that input to -0.29 ns in eco-12's first
+# sign-off. The delays come out here, and the hold step below puts one back only where setup has room.
+set base_delays {}
+foreach inst [$block getInsts] {
+  if {![string match *route_hold_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  lappend base_delays [$inst getName]
+  foreach iterm [$inst getITerms] { $iterm disconnect }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "eco: [llength $base_delays] base hold delays removed ($base_delays)"
+
 # The moved nets are routed before the repair, which would otherwise see them on the base's routes. Repair
 # estimates parasitics from placement, because some global routes of the routed base miss a pin of a cell
 # that moved after global routing, and the estimate from global routes stops there (RSZ-0074 on route-2).
@@ -189,33 +210,28 @@ foreach net $held_nets { $net setDoNotTouch 0 }
 # A delay cell goes in front of those loads of a clk input's port buffer that lie on a hold path below 0.2 ns
 # at the fast corner, and only where the setup path through the load has room for it. Delaying every load of
 # the port, as the base's route repair does, took acq_valid from +0.645 to -0.702 ns against its budget on
-# eco-10's first pass, since the setup repair had sized its port buffer up.
+# eco-10's first pass, since the setup repair had sized its port buffer up. The loads are judged one by one,
+# because expanding the points of the port's hold paths stopped OpenSTA with signal 11 on eco-12's first pass.
 set delayed 0
 foreach port [get_ports $::clk_hold_ports] {
-  set paths [find_timing_paths -from $port -path_delay min -corner fast -slack_max 0.2 -group_path_count 1000 \
-               -endpoint_path_count 1]
-  if {$paths eq ""} continue
+  if {[find_timing_paths -from $port -path_delay min -corner fast -slack_max 0.2 -group_path_count 1] eq ""} continue
   set loads [[[$block findBTerm [get_full_name $port]] getNet] getITerms]
   if {[llength $loads] != 1} { error "eco: [get_full_name $port] has no single port buffer" }
   set buffer [get_cells [[[lindex $loads 0] getInst] getName]]
-  set buffer_net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+  set buffer_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   set short {}
   set tight 0
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
-      if {[get_full_name [get_nets -of_objects $pin]] ne $buffer_net} continue
-      set setup [find_timing_paths -through $pin -path_delay max -corner slow -group_path_count 1]
-      if {$setup ne "" && [get_property $setup slack] < 1.6} {
-        incr tight
-      } else {
-        dict set short [get_full_name $pin] $pin
-      }
-      break
+  foreach pin [get_pins -of_objects $buffer_net -filter "direction == input"] {
+    set hold [find_timing_paths -from $port -through $pin -path_delay min -corner fast -group_path_count 1]
+    if {$hold eq "" || [get_property $hold slack] >= 0.2} continue
+    set setup [find_timing_paths -through $pin -path_delay max -corner slow -group_path_count 1]
+    if {$setup ne "" && [get_property $setup slack] < 1.6} {
+      incr tight
+    } else {
+      dict set short [get_full_name $pin] $pin
     }
   }
-  if {$tight} { puts "eco: [get_full_name $port] keeps $tight hold paths below 0.2 ns, whose loads have no setup room" }
+  if {$tight} { puts "eco: [get_full_name $port] keeps $tight loads on hold paths below 0.2 ns, without setup room" }
   if {[dict size $short] == 0} continue
   insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [dict values $short] \
     -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed

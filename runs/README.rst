@@ -665,6 +665,56 @@ The records below each row explain the runs that changed the flow.
      - 8,840 (sign-off)
      - not measured
      - 44.1%
+   * - route-6s
+     - dbf4495
+     - final, views and whole sign-off
+     - -0.213 (sign-off)
+     - -0.213 (sign-off)
+     - +0.049 (ff, sign-off)
+     - 5,495
+     - 3,211 (sign-off)
+     - 451,856
+     - 43.9%
+   * - eco-11
+     - dbf4495
+     - ECO final, views and whole sign-off; eco-count PASS (0.69%)
+     - +0.031 (sign-off)
+     - 0.0 (sign-off)
+     - +0.051 (ff, sign-off)
+     - not measured
+     - 8,535 (sign-off)
+     - 454,283
+     - 44.1%
+   * - antenna-1
+     - scratch worktree of 35b6366 (diodes in the route-repair stage)
+     - final; stopped there, its held route at 8,602 violations
+     - -0.015 (flow)
+     - not measured
+     - -0.078 (fast, flow)
+     - 5,495
+     - 8,602 (router)
+     - 455,069
+     - 44.2%
+   * - antenna-2
+     - scratch worktree of 35b6366 (diodes in the detail stage, up to four a pin)
+     - detailed route, stopped after round 1
+     - not measured
+     - not measured
+     - not measured
+     - 5,495
+     - 34,513 (router, round 1)
+     - not measured
+     - not measured
+   * - route-7
+     - b1c3a9a
+     - final, views and whole sign-off
+     - -0.088 (sign-off)
+     - -0.088 (sign-off)
+     - +0.049 (ff, sign-off)
+     - 5,495
+     - 3,824 (sign-off)
+     - 452,628
+     - 44.0%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -823,3 +873,7 @@ Route-6s is route-6r's detailed route through the route-repair stage of the held
 again every net left across an SRAM's obstructions, built with ``make final THREADS=14``; route-6r was built
 again for it in a scratch worktree of e12d550. Eco-11 is ``make eco THREADS=10`` on route-6s. Record:
 ``route6s.rst``.
+
+Antenna-1, antenna-2 and route-7 start from route-6s's global route and add antenna diodes; route-7's
+detail stage puts them only where four or fewer cure a pin after the jumpers. Eco-12 is ``make eco
+THREADS=10`` on route-7. Record: ``antenna_gds.rst``.

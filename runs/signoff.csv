@@ -5,20 +5,20 @@ gladstone_pme,bench_power_from_ns,130598
 gladstone_pme,bench_power_to_ns,222208
 gladstone_pme,bench_readout_cycles,2047
 gladstone_pme,bench_sweep_cycles,518
-gladstone_pme,cell_area_um2,439121
+gladstone_pme,cell_area_um2,439893
 gladstone_pme,core_area_um2,3.59022e+06
 gladstone_pme,die_area_um2,3.63306e+06
 gladstone_pme,die_aspect,1.62926
 gladstone_pme,excepted_endpoints,1904
 gladstone_pme,exceptions,8
-gladstone_pme,hold_slack_ns,0.049488
+gladstone_pme,hold_slack_ns,0.048543
 gladstone_pme,max_delays_ns,53.333
 gladstone_pme,period_ns,13.333
-gladstone_pme,power_mw,182.372
-gladstone_pme,setup_slack_ns,-0.212788
+gladstone_pme,power_mw,182.327
+gladstone_pme,setup_slack_ns,-0.087757
 gladstone_pme,synth_cells,31480
 gladstone_pme,timed_endpoints,30562
-gladstone_pme,wire_length_um,2.49442e+06
+gladstone_pme,wire_length_um,2.47961e+06
 gladstone_pme-eco,bench_concurrent_readout_cycles,2047
 gladstone_pme-eco,bench_ingest_cycles,2040
 gladstone_pme-eco,bench_power_from_ns,130598
