@@ -55,25 +55,25 @@ it. The figures so far are listed below.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 3.076 ns
-     - 1.720 ns
-     - 1.120 ns
+     - 3.065 ns
+     - 1.715 ns
+     - 1.118 ns
    * - ``hclk``
-     - 2.497 ns
-     - 1.413 ns
-     - 0.910 ns
+     - 2.143 ns
+     - 1.202 ns
+     - 0.783 ns
 
 These are sign-off's figures at the port registers of the base revision
-as the flow builds it with its route-repair stage (route-6s), with the 5%
-derate. On route-6r they were 3.074, 1.719 and 1.119 ns on ``clk`` and
-2.346, 1.325 and 0.849 ns on ``hclk``, and on route-5r 3.062, 1.726 and 1.114 ns on ``clk`` and
+as the flow builds it with its route-repair stage (route-7), with the 5%
+derate. On route-6s they were 3.076, 1.720 and 1.120 ns on ``clk`` and
+2.497, 1.413 and 0.910 ns on ``hclk``, and on route-5r 3.062, 1.726 and 1.114 ns on ``clk`` and
 2.223, 1.256 and 0.810 ns on ``hclk``. In release
 1.0 (route-3) they were 2.946, 1.652 and 1.075 ns on ``clk`` and 2.144,
-1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-11) keeps the base's
-tree; its mean on ``clk`` at ss_100C_1v60 is 3.086 ns, the ECO's own
-cells and wires moving it by 10 ps. Port budgets count from these means. On
-route-6s the ``clk`` arrivals at the 5,333 register clock pins reach
-3.765 ns at most, over the 3.5 ns limit (mean 3.064 ns on the views' own
+1.210 and 0.791 ns on ``hclk``. The ECO revision (eco-12) keeps the base's
+tree; its mean on ``clk`` at ss_100C_1v60 is 3.079 ns, the ECO's own
+cells and wires moving it by 14 ps. Port budgets count from these means. On
+route-7 the ``clk`` arrivals at the 5,333 register clock pins reach
+3.696 ns at most, over the 3.5 ns limit (mean 3.053 ns on the views' own
 extraction, without derate; the routed-stage check). The layout still holds
 detailed-route violations, so the figures will move once the routing is
 clean. Figures at the SRAM clock pins are estimates, since the macro has a
@@ -461,8 +461,8 @@ committed under ``views/base`` and ``views/eco``, and sign-off's rebuilt
 check holds them to a fresh ``make views``. ``make views-copy`` copies
 them there from the build folder of the revision. GDS, netlist, SPEF and
 SDC views are built, never committed. ``views/base`` holds the views of
-route-6s, and ``views/eco`` those of eco-11, the ECO database that ``make
-eco`` makes from route-6s with its held route (``runs/route6s.rst``);
+route-7, and ``views/eco`` those of eco-12, the ECO database that ``make
+eco`` makes from route-7 with its held route (``runs/antenna_gds.rst``);
 sign-off's rebuilt check passes on both.
 
 For an early abstract, ``make views-lef views-verilog views-lib views-sdc
@@ -511,14 +511,14 @@ are on the earlier floorplan.
   (``runs/route_repair.rst``), so the top applies its own drivers and
   derates.
 * The ECO revision inherits the base's layout and its open items. Its
-  views and figures are eco-11's, made from route-6s
-  (``runs/route6s.rst``): every moved port within the ECO's budgets
-  (``disp_ready`` +0.259 ns of slack on the flow's extraction), setup and
-  hold passing at every corner, 272 cells changed (0.69%), 8,535
+  views and figures are eco-12's, made from route-7
+  (``runs/antenna_gds.rst``): every moved port within the ECO's budgets
+  (``disp_ready`` +0.584 ns of slack on the flow's extraction), setup and
+  hold passing at every corner, the ``shift`` spread of the ``clk`` port
+  registers at 1.169 ns against 1.2 ns, 270 cells changed (0.68%), 9,698
   violations in sign-off's count after its held route, against the base's
-  3,211, 4,616 ``macro-drc`` markers inside the SRAM outlines, and the
-  ``shift`` spread of the ``clk`` port registers at 1.202 ns against
-  1.2 ns.
+  3,824, 367 antenna nets, and 3,773 ``macro-drc`` markers inside the SRAM
+  outlines.
 * Three mutants survive route-7's sign-off bench run (28 of 30 and 19
   of 20 caught, above the bars of 26 of 30 and 14 of 20). One of them is
   proved to change no output by ``make mutant-proofs``.

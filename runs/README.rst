@@ -715,6 +715,26 @@ The records below each row explain the runs that changed the flow.
      - 3,824 (sign-off)
      - 452,628
      - 44.0%
+   * - eco-12a
+     - b1c3a9a (its eco.tcl) on route-7
+     - ECO final, views and whole sign-off; eco-count PASS (0.71%)
+     - -0.290 on acq_valid against its ECO budget (sign-off)
+     - -4.202 (sign-off)
+     - +0.044 (ff, sign-off)
+     - not measured
+     - 9,801 (sign-off)
+     - not measured
+     - not measured
+   * - eco-12
+     - 15a49fe
+     - ECO final, views and whole sign-off; eco-count PASS (0.68%)
+     - +0.124 (sign-off)
+     - 0.0 (sign-off)
+     - +0.043 (ff, sign-off)
+     - not measured
+     - 9,698 (sign-off)
+     - 455,019
+     - 44.2%
 
 In place-1 the one failing endpoint is ``scan_out[4]`` (from ``u_readout/fifo_data[6][9]_reg``), a port path
 whose delay the clock tree will move. The worst register path on ``clk`` has 1.12 ns of slack and the worst on
@@ -876,4 +896,5 @@ again for it in a scratch worktree of e12d550. Eco-11 is ``make eco THREADS=10``
 
 Antenna-1, antenna-2 and route-7 start from route-6s's global route and add antenna diodes; route-7's
 detail stage puts them only where four or fewer cure a pin after the jumpers. Eco-12 is ``make eco
-THREADS=10`` on route-7. Record: ``antenna_gds.rst``.
+THREADS=10`` on route-7; its first pass (eco-12a) kept the base's hold delay on ``acq_valid`` and missed that
+input's budget. Record: ``antenna_gds.rst``.

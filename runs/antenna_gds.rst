@@ -42,12 +42,13 @@ islands over the limit                     500         459         499         4
 nets                                       488         449         487         446
 on met1 / met2 / met3 / met4               6 / 31 /    8 / 31 /    5 / 31 /    7 / 32 /
                                            388 / 75    346 / 74    388 / 75    343 / 74
-nets that check_antennas passes           1           4           0           3
-worst against its limit                    6,738 / 400 on met3, ``net15630`` at ``place13078/A`` (all four)
+nets that check_antennas passes            1           4           0           3
+worst ratio / limit, met3                  6,738/400   6,738/400   6,738/400   6,738/400
 check_antennas nets on the same database   531         513         539         521
 =========================================  ==========  ==========  ==========  ==========
 
-No cut layer and no island on li1 or met5 is over its limit. The highest ratio, 10,605, is against a limit of
+The worst island in all four is ``net15630`` at ``place13078/A``. No cut layer and no island on li1 or met5
+is over its limit. The highest ratio, 10,605, is against a limit of
 2,956, since that island holds 0.891 um2 of diffusion.
 
 On eco-11 the three nets that sign-off passes lie in islands that the router's unresolved violations join
@@ -115,26 +116,28 @@ Sign-off
 
 Route-7's whole run is ``make signoff-run SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record`` (19 min beside the ECO's
 route), and eco-12's, made by ``make eco THREADS=10`` from route-7, is ``make eco-signoff SIGNOFF_JOBS=8
-SIGNOFF_FLAGS=--record``. Both give SIGNOFF OPEN (not signed off). The GDS figures come from ``make checks``
+SIGNOFF_FLAGS=--record``. Route-7's gives SIGNOFF OPEN. Eco-12's gives SIGNOFF FAIL, only because the
+pending row of the ``shift`` clk spread, which eco-11 missed by 2 ps, was still listed while the check
+passed (1.169 ns), so the row is removed. Neither is signed off. The GDS figures come from ``make checks``
 and ``make REVISION=eco checks``.
 
 ==========================================  ============  ============  ============  ============
                                             route-6s      route-7       eco-11        eco-12
 ==========================================  ============  ============  ============  ============
-checks passing                              24            24            25            E12_PASS
-setup WNS, ss_100C_1v60                     -0.213 ns     -0.088 ns     +0.031 ns     E12_SETUP
-hold WNS, ff_n40C_1v95                      +0.049 ns     +0.049 ns     +0.051 ns     E12_HOLD
-clk port spread in shift (1.2 ns)           1.190 ns      1.154 ns      1.202 ns      E12_SPREAD
-clk insertion at most (3.5 ns)              3.765 ns      3.696 ns      3.764 ns      E12_INS
-router violations in sign-off's count       3,211         3,824         8,535         E12_ROUTE
-antenna nets, sign-off                      539           367           521           E12_ANT
-GDS islands / nets over the limit           499 / 487     335 / 322     456 / 446     E12_GDS
-of them passed by sign-off's check          0             4             3             E12_GDSONLY
-DRC rules failing                           10 of 13      10 of 13      13 of 16      E12_DRC
-LVS shorts                                  58            67            67            E12_SHORTS
-places where a wire touches SRAM metal      9,317         7,337         19,468        E12_MACRO
-macro-drc markers inside the outlines       2,060         1,536         4,616         E12_MDRC
-nets across an SRAM obstruction             55            47            82            E12_ACROSS
+checks passing                              24            24            25            25
+setup WNS, ss_100C_1v60                     -0.213 ns     -0.088 ns     +0.031 ns     +0.124 ns
+hold WNS, ff_n40C_1v95                      +0.049 ns     +0.049 ns     +0.051 ns     +0.043 ns
+clk port spread in shift (1.2 ns)           1.190 ns      1.154 ns      1.202 ns      1.169 ns
+clk insertion at most (3.5 ns)              3.765 ns      3.696 ns      3.764 ns      3.696 ns
+router violations in sign-off's count       3,211         3,824         8,535         9,698
+antenna nets, sign-off                      539           367           521           367
+GDS islands / nets over the limit           499 / 487     335 / 322     456 / 446     326 / 312
+of them passed by sign-off's check          0             4             3             7
+DRC rules failing                           10 of 13      10 of 13      13 of 16      9 of 12
+LVS shorts                                  58            67            67            81
+places where a wire touches SRAM metal      9,317         7,337         19,468        15,024
+macro-drc markers inside the outlines       2,060         1,536         4,616         3,773
+nets across an SRAM obstruction             55            47            82            77
 ==========================================  ============  ============  ============  ============
 
 The worst island on route-7 is ``net15630`` at ``place13078/A``, 6,710 against 400 on met3. Of the four

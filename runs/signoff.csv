@@ -25,17 +25,17 @@ gladstone_pme-eco,bench_power_from_ns,130598
 gladstone_pme-eco,bench_power_to_ns,222208
 gladstone_pme-eco,bench_readout_cycles,2047
 gladstone_pme-eco,bench_sweep_cycles,518
-gladstone_pme-eco,cell_area_um2,441548
+gladstone_pme-eco,cell_area_um2,442284
 gladstone_pme-eco,core_area_um2,3.59022e+06
 gladstone_pme-eco,die_area_um2,3.63306e+06
 gladstone_pme-eco,die_aspect,1.62926
 gladstone_pme-eco,excepted_endpoints,1904
 gladstone_pme-eco,exceptions,8
-gladstone_pme-eco,hold_slack_ns,0.051004
+gladstone_pme-eco,hold_slack_ns,0.043175
 gladstone_pme-eco,max_delays_ns,53.333
 gladstone_pme-eco,period_ns,13.333
-gladstone_pme-eco,power_mw,182.532
-gladstone_pme-eco,setup_slack_ns,0.030704
+gladstone_pme-eco,power_mw,182.486
+gladstone_pme-eco,setup_slack_ns,0.12434
 gladstone_pme-eco,synth_cells,31480
 gladstone_pme-eco,timed_endpoints,30562
-gladstone_pme-eco,wire_length_um,2.61688e+06
+gladstone_pme-eco,wire_length_um,2.60186e+06

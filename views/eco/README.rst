@@ -22,9 +22,9 @@ here. Sign-off's rebuilt check holds each file to the one just built.
      - Liberty timing model, ``func``, fast corner
 
 The files here are generated: ``scripts/views.tcl`` wrote them, run by
-``OPEN_DRIVERS=361 make REVISION=eco views-lef views-lib`` on eco-11, the
-ECO database that ``make eco`` makes from route-6s with its held route
-(``runs/route6s.rst``). That database is not signed off: it holds the detailed router's unresolved violations, and 361 drivers lack
+``OPEN_DRIVERS=361 make REVISION=eco views-lef views-lib`` on eco-12, the
+ECO database that ``make eco`` makes from route-7 with its held route
+(``runs/antenna_gds.rst``). That database is not signed off: it holds the detailed router's unresolved violations, and 361 drivers lack
 full parasitics, so the Liberty arcs through those nets are approximate,
 and the logs of the Liberty views say TRIAL ONLY. They were copied with
 ``make views-copy REVISION=eco ACCEPT_OPEN=1`` so that the top has the
@@ -32,7 +32,7 @@ block's abstract and arcs while the block's routing stays open. The
 Liberty arcs carry neither the SDC's 5% derate nor a driving cell on the
 inputs; the top applies its own. Their agreement with the block's own
 timing was measured on eco-9 (within 0.044 ns at seven ports,
-``runs/route_repair.rst``, Views) and has not been measured again on
-eco-10 or eco-11.
+``runs/route_repair.rst``, Views) and has not been measured again on a
+later database.
 
 The GDS, netlist, SPEF and SDC views are built, never committed.
